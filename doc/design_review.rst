@@ -1,0 +1,272 @@
+ABALONE-DPD design review
+=========================
+
+Before design work the plan was checked by working concrete cases through
+it, from ordinary operation, resets and mode changes to the area, timing, clock
+and power budgets. Each row gives a case that failed, its severity (high for a
+wrong output, a hang or a sign-off miss, medium for a broken budget), how the
+ABALONE-DPD specification now settles it, and the test or run that must show
+the fix. Sections in parentheses are the specification's unless the
+ABALONE-DPD interface is named, and a row stays open until its run has passed
+and is recorded in ``runs/``.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 20 5
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why none
+     - test or run
+     - state
+   * - R1
+     - After an adaptation with T1 = 1000 and c1 = 0.1, a write of T1 = 1200
+       with no adaptation running reached the region unit at once, while the
+       table kept its intercepts for 1000. The output then jumped by
+       c1 x 200 = 20 LSB at r = 1200 and stayed wrong until the next table.
+       rst_n alone cleared the clk_core thresholds but not the registers, and
+       the next table was built for thresholds that the region unit no longer
+       held.
+     - high
+     - Thresholds belong to the region table. START snapshots them and is
+       refused unless they strictly increase. The region unit's thresholds
+       change only with a table load, and all three taps' regions are
+       recomputed every cycle (Model, Region table load).
+     - bench run test=review (case review: adapt, rewrite T1 with adaptation
+       stopped, sweep the magnitude over old and new T1, then rst_n alone and
+       adapt with the registers unchanged)
+     - open
+   * - R2
+     - rst_n stopped the divided clocks at any instant. A clk_half pulse of
+       30 ps, against a minimum pulse width of 40 to 56 ps at SS, could corrupt
+       AXI registers that rst_n does not reset. half_phase could announce a
+       clk_half edge that never came, which lost an AXI handshake and hung the
+       master, and a pending table load was sampled stale after release.
+     - high
+     - The dividers are cleared once, in the clk_core cycle after the
+       synchronizer asserts, and half_phase comes from their next state. The
+       divided clocks run through the reset, and all domains leave it on one
+       clk_qtr edge. rst_n does not reset the AXI slave (Clocks and resets).
+     - bench run test=reset_core (each clk_core phase of a clk_qtr period,
+       during AXI traffic, with a load pending, access in the first cycle
+       after release), signoff slack (pulse width)
+     - open
+   * - R3
+     - The solver warm-started from ``u_coef``, which has no reset. At gate
+       level it starts random, four sweeps from there give a table unlike the
+       model's, and a term that is never active keeps a random coefficient.
+     - high
+     - After rst_n the solver writes the identity into both buffers before
+       READY rises. A solve starts from the identity after rst_n and whenever
+       its snapshot differs from the stored threshold set (Solver, Clocks and
+       resets).
+     - signoff gatesim (three random starts and all ones), with the first
+       table of bench run test=chain equal to the model's
+     - open
+   * - R4
+     - With no regularization, one sample that crosses T7 by 4 LSB with a
+       residual of 20 LSB gives c7 = 5 against gains of a few tenths, and the
+       next block saturates above T7. At 0.9 of peak about 0.6% of OFDM
+       samples reach T7.
+     - high
+     - Diagonal load, (R + lambda I) c = p + lambda c_prev, with lambda set
+       over AXI4-Lite and a START with lambda = 0 refused. A term that is not
+       active keeps its previous coefficient (Model, Solver).
+     - model tests test_r4_single_crossing_bounded (1 to 64 LSB) and
+       test_r4_needs_the_diagonal_load, bench run test=review (closed loop
+       through a PA model)
+     - open
+   * - R5
+     - The whole 210-cycle slot went to the lanes (189 entries at two lanes),
+       leaving no room for a serial term build of about 25 cycles. A slot took
+       214 cycles at two lanes and 151 against 140 at three.
+     - medium
+     - Two term buffers overlap the build for slot k+1 with the lanes on
+       slot k. A slot costs the larger plus a fixed overhead of at most 21
+       cycles at two lanes and 13 at three (Correlation schedule, Sizes and
+       margins).
+     - bench run test=workload with a full-scale block, built at LANES 1, 2
+       and 3, printing cycles a slot, model test test_full_scale_block_fits
+     - open
+   * - R6
+     - A register behind a clock gate sees its synchronous reset only while
+       the gate is open. The active table's gate enable came from the solver
+       alone, so after reset the table was X in four-state simulation and
+       random at gate level.
+     - high
+     - Every clock gate's enable includes its domain's synchronized reset
+       (Clocks and resets).
+     - own script xcheck (Icarus, four-state from X): identity table, AXI
+       reset values and no unknown control output after the minimum reset
+     - open
+   * - R7
+     - The divider flop's clock-to-output (60 to 120 ps at SS) and the cell
+       after it exceed the 80 ps allowed at a crossing pair. Even on the
+       350 ps and 420 ps targets a pair lands 70 ps apart, and 108 ps with
+       the 5% derate.
+     - high
+     - Divider flops are clocked from the clk_core root ahead of its tree. The
+       divided trees end at clk_core's latency, and every crossing pair is
+       balanced to within 40 ps at SS and FF in both modes, with leaf padding
+       after clock tree synthesis. 350 ps and 420 ps are ceilings (Sizes and
+       margins).
+     - own script clock_report after CTS and after routing (both arrivals of
+       every crossing pair, SS and FF, both modes), signoff slack
+     - open
+   * - R8
+     - In shift mode the half and qtr muxes took scan_clk with no divider
+       delay, and the offset between the trees reversed. The shadow to active
+       table path (about 1,900 bits) then needed 9 to 39 ps more hold delay at
+       SS, which hold repair with the functional SDC alone never adds.
+     - high
+     - scan_clk reaches the half and qtr muxes through a delay matched to the
+       divider stage, and hold is repaired with both modes' SDCs (Sizes and
+       margins).
+     - signoff slack in mode shift at SS and FF, with the min-delay paths into
+       the active table listed after CTS
+     - open
+   * - R9
+     - The real-time path holds about 60% of the cells but had a 74 um column,
+       about 66% dense before repair and before scan, which adds 11 to 13%.
+       The rest of the die was at 46%, and the column has the hardest timing.
+     - medium
+     - Regions are sized from each group's synthesized area, which makes the
+       column about 100 um wide. The capture pairs share one channel, the term
+       builder sits between capture macros and banks, and the solver and AXI
+       slave lie in the north-east (Floorplan).
+     - own script floorplan_check in CI (utilization per region after global
+       placement), first placed run (displacement, real-time path slack)
+     - open
+   * - R10
+     - The plan's count at two lanes, 56,500 before the tree and repair, is
+       already above 52,000, so the sizing rule picks LANES 1 while the banks
+       and floorplan were drawn for two.
+     - medium
+     - The entry split is given for 1, 2 and 3 lanes, the bank group leaves
+       room for a third, and the first synthesis runs at LANES 1 and 2 before
+       the choice (Correlation schedule, Sizes and margins).
+     - first synthesis at LANES 1 and 2, cell counts recorded in ``runs/``
+     - open
+   * - R11
+     - A threshold write during adaptation 1 made its own solve drop the warm
+       start, although its snapshot matched the stored coefficients.
+       Adaptation 2, on the new thresholds, then warm-started from
+       coefficients solved for the old ones.
+     - high
+     - The solver keeps the threshold set that its coefficients were solved
+       for, and starts from the identity whenever the snapshot differs. This
+       also covers s_axi_aresetn changing the thresholds without a write
+       (Solver).
+     - bench run test=chain (a threshold write during adaptation 1,
+       IDENTITY_START low for it and high for adaptation 2), bench run
+       test=reset_axi, model test test_threshold_change_restarts_from_identity
+     - open
+   * - R12
+     - A COEF read or a START write that meets rst_n waits on adaptation logic
+       that is in reset. The master hangs, or the access is lost.
+     - high
+     - AWREADY and ARREADY stay low for those addresses until READY rises, an
+       accepted access completes with SLVERR when rst_n asserts, and the
+       slave's own registers keep serving (ABALONE-DPD interface, Where
+       requests meet).
+     - bench run test=reset_core with COEF reads and START writes in flight,
+       AXI protocol checks on the master side
+     - open
+   * - R13
+     - Thresholds and table loaded on one edge gave a sample in flight a
+       region from one table and gains from the other. With old T1 = 1000,
+       new T1 = 3000, c1 going from 0.1 to 0.2 and the identity otherwise,
+       tap 0 at magnitude 2000 must give 2100 (old) or 2000 (new), but it gave
+       1800.
+     - high
+     - Staggered load. The thresholds load at edge E and a, b, c24 and c25 at
+       E + 1, with c24 and c25 selected with a and b (Region table load).
+     - bench run test=table_load (this case, the load at every position in
+       the stream, each output from one whole table)
+     - open
+   * - R14
+     - Only the thresholds were snapshotted. s_axi_aresetn or a write during
+       an adaptation changed lambda, the loop delay or the sweep count of the
+       block in flight.
+     - medium
+     - START snapshots the thresholds, LAMBDA, LOOP_DELAY and SWEEPS together
+       (ABALONE-DPD interface, An adaptation).
+     - bench run test=chain (LAMBDA and SWEEPS visible in the result), bench
+       run test=reset_axi (reset and writes of all four in each phase, table
+       equal to the model's for the snapshot)
+     - open
+   * - R15
+     - The unit phasor of s = 0 is undefined, and the CORDIC returns some
+       angle. In silence c24 e u_0 put a constant on the DAC, and the term
+       builder could add a phase that is not there.
+     - medium
+     - u = 0 when I = Q = 0, in the real-time path, the term builder and the
+       model (Model, Magnitude and phasor).
+     - bench run test=chain (zero samples with an envelope and c24 set give
+       zero on the DAC), model tests test_zero_rule and
+       test_zero_samples_with_supply_terms
+     - open
+
+Settled without a failing case
+------------------------------
+
+These points were not worked through as cases. The specification now settles
+them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 45 25 5
+
+   * - id
+     - point
+     - how it is settled
+     - test or run
+     - state
+   * - R16
+     - s_axi_aresetn alone during an adaptation
+     - The adaptation goes on with its snapshot of all four settings (R14),
+       and the next one starts from the identity if the reset thresholds
+       differ from the stored set (ABALONE-DPD interface, Where requests meet).
+     - bench run test=reset_axi
+     - open
+   * - R17
+     - feedback packing with odd D
+     - A slot's word and half follow from its index alone (Capture). The
+       capture macros have no write mask, so each writer fills both halves of
+       a word at once, whatever the parity of D and the phase of c0.
+     - bench run test=capture (odd and even D, c0 on both clk_half phases),
+       model test test_packing_round_trip
+     - open
+   * - R18
+     - coefficient readback against the solver
+     - A COEF read returns the last completed solution and waits at most 64
+       clk_qtr cycles for a free ``u_coef`` cycle (ABALONE-DPD interface,
+       Where requests meet).
+     - bench run test=coef_read (reads in every solver phase)
+     - open
+   * - R19
+     - range of the product shift
+     - The shift of 11 is the smallest that cannot wrap, and a full block uses
+       about half of each 32-bit field (Correlation, Sizes and margins).
+     - model test test_full_scale_block_fits, bench run test=workload
+     - open
+   * - R20
+     - IR-drop estimate
+     - The macros draw about 46 mA at 0.63 V, and the logic's share and the
+       strap pitch come from the first drop analysis (Power grid).
+     - signoff ir on the first routed run
+     - open
+   * - R21
+     - SLVT share
+     - At most 35% of placed cells, counted on the synthesized, placed and
+       routed netlists (Sizes and margins).
+     - own script vt_share
+     - open
+
+The bottom-up count of the real-time path has no row, because the
+specification does not settle it. The first synthesis at LANES 1 and 2 gives
+the count.

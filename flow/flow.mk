@@ -1,0 +1,78 @@
+# Implementation stages on ORFS: make synth, make floorplan, make place
+#
+# Each stage restarts from the database that the stage before it saved, and runs
+# again only when the content of its inputs changes. A stage's stamp holds the
+# hash of its inputs, which include the stamp of the stage before it.
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_HOME   ?= /opt/orfs/flow
+
+LANES        ?= 2
+FLOW_VARIANT ?= base
+FLOW_THREADS ?= 8
+FLOW_WORK    := $(PROJECT_DIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/abalone_dpd/$(FLOW_VARIANT)
+FLOW_STAMPS  := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/abalone_dpd/$(FLOW_VARIANT)
+
+# The macros come from the kit's Liberty and LEF, so their simulation models stay out.
+RTL_FILES ?= $(filter-out %/fakeram%.v %/fakeregfile%.v,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.v)))
+
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+# DFFHQx4 is barred because it has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
+    FLOW_VARIANT=$(FLOW_VARIANT) LANES=$(LANES) NUM_CORES=$(FLOW_THREADS) \
+    RTL_FILES='$(RTL_FILES)' DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+
+# Each stage hashes its own files and its own sections of config.mk, so that a
+# placement setting doesn't send synthesis round again.
+CONFIG = $(FLOW_DIR)/config.mk
+SYNTH_INPUTS = cat $(RTL_FILES) $(PROJECT_DIR)/constraints/abalone_dpd.func.sdc $(FLOW_DIR)/synth.tcl; \
+    sed '/^\# floorplan$$/,$$d' $(CONFIG)
+FLOORPLAN_INPUTS = cat $(FLOW_STAMPS)/synth $(FLOW_DIR)/plan.tcl $(FLOW_DIR)/floorplan.tcl \
+    $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/pin_place.tcl \
+    $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/layer_rc.tcl; \
+    sed -n '/^\# floorplan$$/,/^\# placement$$/p' $(CONFIG)
+PLACE_INPUTS = cat $(FLOW_STAMPS)/floorplan $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_repair.tcl; \
+    sed -n '/^\# placement$$/,$$p' $(CONFIG)
+
+# tool versions and settings that live outside the files
+FLOW_SETTINGS = LANES=$(LANES) THREADS=$(FLOW_THREADS) DONT_USE=$(FLOW_DONT_USE) $(FLOW_ARGS) \
+    $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null)
+
+# $(call run_stage,NAME,COMMANDS PRINTING THE INPUTS,OUTPUT,ORFS TARGETS)
+define run_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( { $(2); echo '$(FLOW_SETTINGS)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	    echo "$(1): inputs unchanged, $(notdir $(3)) kept"; \
+	else \
+	    rm -f $(FLOW_STAMPS)/$(1); \
+	    start=$$(date +%s); \
+	    $(ORFS) $(4) || exit 1; \
+	    echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_WORK)/times.log; \
+	    echo $$hash > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: synth floorplan place check_floorplan
+
+synth:
+	$(call run_stage,synth,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,do-floorplan)
+
+place: floorplan
+	$(call run_stage,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,do-place)
+
+# The floorplan check runs with the flow's own variables.
+CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb
+check_floorplan: place
+	@$(ORFS) vars > /dev/null
+	cd $(FLOW_HOME) && . $(FLOW_OBJECTS)/vars.sh && CHECK_ODB=$(CHECK_ODB) \
+	    openroad -no_splash -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl

@@ -1,0 +1,427 @@
+# Holds a placed ABALONE-DPD database and the flow's settings to the floorplan and
+# scan targets. Run in openroad with the flow's variables set; CHECK_ODB names the
+# database, and its SDC lies beside it. Exits 1 on any miss.
+
+set failures 0
+set checked 0
+
+proc result {item ok figure} {
+    incr ::checked
+    if {!$ok} {
+        incr ::failures
+    }
+    puts [format "%-4s %-24s %s" [expr {$ok ? "ok" : "MISS"}] $item $figure]
+}
+
+proc near {value target tolerance} {
+    return [expr {abs($value - $target) <= $tolerance}]
+}
+
+proc box_um {rect} {
+    return [list [plan_um [$rect xMin]] [plan_um [$rect yMin]] [plan_um [$rect xMax]] [plan_um [$rect yMax]]]
+}
+
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set w [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+    set h [expr {min($ay1, $by1) - max($ay0, $by0)}]
+    return [expr {$w > 0 && $h > 0 ? $w * $h : 0.0}]
+}
+
+proc grow {box margin} {
+    lassign $box x0 y0 x1 y1
+    return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+proc inside {inner outer {tolerance 0.001}} {
+    lassign $inner ix0 iy0 ix1 iy1
+    lassign $outer ox0 oy0 ox1 oy1
+    return [expr {$ix0 >= $ox0 - $tolerance && $iy0 >= $oy0 - $tolerance &&
+                  $ix1 <= $ox1 + $tolerance && $iy1 <= $oy1 + $tolerance}]
+}
+
+# settings
+proc check_settings {} {
+    set expected {
+        MAX_ROUTING_LAYER M7
+        MIN_ROUTING_LAYER M2
+        CORE_UTILIZATION 53
+        CORE_ASPECT_RATIO 0.5
+        MACRO_PLACE_HALO {2 2}
+        MACRO_ROWS_HALO_X 2
+        MACRO_ROWS_HALO_Y 2
+        RECEIVE_BAND 12
+        CORNERS {slow fast}
+    }
+    dict for {name value} $expected {
+        set actual [expr {[info exists ::env($name)] ? $::env($name) : "unset"}]
+        result "setting $name" [expr {$actual eq $value}] "$actual, wanted $value"
+    }
+    result "setting RECEIVE_REACH" [expr {$::env(RECEIVE_REACH) <= 10}] "$::env(RECEIVE_REACH) um, at most 10"
+    set channel_rows [expr {$::env(MACRO_CHANNEL) - 2 * [lindex $::env(MACRO_PLACE_HALO) 0]}]
+    result "channel rows" [expr {$channel_rows >= 14}] "$channel_rows um, at least 14"
+    set clocks $::env(SCAN_CHAIN_CLOCKS)
+    result "setting SCAN_CHAIN_CLOCKS" [expr {[llength $clocks] == 8 &&
+        [lsort -unique $clocks] eq {clk_core clk_half clk_qtr clk_rx}}] $clocks
+}
+
+# die and utilization
+proc check_die {plan} {
+    set block [plan_block]
+    lassign [box_um [$block getDieArea]] x0 y0 x1 y1
+    set ratio [expr {($x1 - $x0) / ($y1 - $y0)}]
+    result "die 2:1 west-east" [near $ratio 2.0 0.04] [format "%.1f x %.1f um, %.3f" [expr {$x1 - $x0}] [expr {$y1 - $y0}] $ratio]
+
+    lassign [dict get $plan core] cx0 cy0 cx1 cy1
+    set core_area [expr {($cx1 - $cx0) * ($cy1 - $cy0)}]
+    set start [expr {[plan_property plan_design_area] / $core_area}]
+    result "starting utilization" [near $start 0.53 0.01] [format "%.1f%% of the core from the synthesized area" [expr {100 * $start}]]
+}
+
+# Cell area and free area inside a box; macros and their halos are not free.
+proc box_use {box macros halo} {
+    set free [overlap $box $box]
+    foreach macro $macros {
+        set free [expr {$free - [overlap $box [grow $macro $halo]]}]
+    }
+    set used 0.0
+    foreach inst [[plan_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set used [expr {$used + [overlap $box [box_um [$inst getBBox]]]}]
+    }
+    return [list $used $free]
+}
+
+proc check_utilization {plan macros} {
+    set halo [dict get $plan halo]
+    lassign [box_use [dict get $plan core] $macros $halo] used free
+    set average [expr {$used / $free}]
+    result "placed utilization" [expr {$average <= 0.70}] [format "%.1f%% of the free core, at most 70%%" [expr {100 * $average}]]
+
+    lassign [dict get $plan column] x0 y0 column_x band_y
+    lassign [dict get $plan table] - table_y0 - table_y1
+    lassign [dict get $plan core] - - x1 y1
+    set regions [dict create \
+        "real-time south" [list $x0 $y0 $column_x $table_y0] \
+        "region tables" [dict get $plan table] \
+        "real-time north" [list $x0 $table_y1 $column_x $band_y] \
+        "adaptation" [list $column_x $y0 $x1 $band_y] \
+        "receive band" [list $x0 $band_y $x1 $y1]]
+    dict for {name box} $regions {
+        lassign [box_use $box $macros $halo] used free
+        set share [expr {$used / $free}]
+        result "utilization $name" [expr {$share <= $average + 0.10}] \
+            [format "%.1f%%, at most the average + 10 points" [expr {100 * $share}]]
+    }
+}
+
+# members of the placement regions
+proc check_members {plan} {
+    set reach [dict get $plan reach]
+    lassign [dict get $plan core] x0 - x1 -
+    foreach {item units box} [list "real-time column" $::env(REALTIME_UNITS) [dict get $plan column] \
+                                   "region tables" $::env(TABLE_UNITS) [dict get $plan table]] {
+        set outside 0
+        set insts [plan_unit_instances $units]
+        foreach inst $insts {
+            if {![inside [box_um [$inst getBBox]] $box]} {
+                incr outside
+            }
+        }
+        result "$item members" [expr {[llength $insts] > 0 && $outside == 0}] "$outside of [llength $insts] outside"
+    }
+    foreach {item ports side} {"receive stage one" rx_in* west "receive stage two" rx_out* east} {
+        set far 0
+        set flops {}
+        foreach inst [plan_port_flops $ports] {
+            if {[[$inst getMaster] isSequential]} {
+                lappend flops $inst
+            }
+        }
+        foreach flop $flops {
+            lassign [box_um [$flop getBBox]] fx0 - fx1 -
+            set distance [expr {$side eq "west" ? $fx1 - $x0 : $x1 - $fx0}]
+            if {$distance > 10.0} {
+                incr far
+            }
+        }
+        result $item [expr {[llength $flops] == 129 && $far == 0}] "[llength $flops] flops, $far beyond 10 um of the $side pins"
+    }
+}
+
+# macros
+proc check_macros {plan} {
+    set block [plan_block]
+    set halo [dict get $plan halo]
+    set core [dict get $plan core]
+    lassign $core cx0 cy0 cx1 cy1
+    set band_y [dict get $plan band_y]
+    set boxes {}
+    dict for {pattern place} [dict get $plan macro] {
+        lassign $place master x y orient
+        set macro [plan_macro $master $pattern]
+        set box [box_um [$macro getBBox]]
+        dict set boxes [$macro getName] $box
+        set where [expr {[near [lindex $box 0] $x 0.1] && [near [lindex $box 1] $y 0.1]}]
+        set fixed [expr {[$macro getPlacementStatus] in {FIRM LOCKED COVER}}]
+        result "macro [$macro getName]" [expr {$where && $fixed && [$macro getOrient] eq $orient}] \
+            [format "(%.2f, %.2f) %s %s, planned (%.2f, %.2f) %s" {*}[lrange $box 0 1] [$macro getOrient] \
+                [$macro getPlacementStatus] $x $y $orient]
+        result "macro [$macro getName] band" [expr {[inside $box $core] && [lindex $box 3] <= $band_y}] \
+            [format "top at %.2f um, band from %.2f um" [lindex $box 3] $band_y]
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            incr count
+        }
+    }
+    result "macro count" [expr {$count == [dict size $boxes]}] "$count in the database, [dict size $boxes] in the plan"
+
+    # flush edges and facing pairs
+    set cap_ref0 [dict get $boxes [[plan_macro fakeram_256x64 *u_cap_ref0*] getName]]
+    set cap_fb0 [dict get $boxes [[plan_macro fakeram_256x64 *u_cap_fb0*] getName]]
+    set bank0 [dict get $boxes [[plan_macro fakeregfile_128x64 *u_bank0*] getName]]
+    set bank1 [dict get $boxes [[plan_macro fakeregfile_128x64 *u_bank1*] getName]]
+    set coef [dict get $boxes [[plan_macro fakeram7_64x28 *u_coef*] getName]]
+    result "capture flush south" [near [lindex $cap_ref0 1] $cy0 0.01] [format "at %.2f um" [lindex $cap_ref0 1]]
+    result "capture channel" [near [expr {[lindex $cap_fb0 0] - [lindex $cap_ref0 2]}] $::env(MACRO_CHANNEL) 0.1] \
+        [format "%.2f um between the pair" [expr {[lindex $cap_fb0 0] - [lindex $cap_ref0 2]}]]
+    result "banks flush south-east" [expr {[near [lindex $bank1 2] $cx1 0.1] && [near [lindex $bank0 1] $cy0 0.01]}] \
+        [format "east side at %.2f um of %.2f" [lindex $bank1 2] $cx1]
+    result "bank channel" [near [expr {[lindex $bank1 0] - [lindex $bank0 2]}] $::env(MACRO_CHANNEL) 0.1] \
+        [format "%.2f um between the pair" [expr {[lindex $bank1 0] - [lindex $bank0 2]}]]
+    result "u_coef north-east" [expr {[near [lindex $coef 2] $cx1 0.1] && [lindex $coef 1] > ($cy0 + $cy1) / 2}] \
+        [format "(%.2f, %.2f)" {*}[lrange $coef 0 1]]
+
+    # no overlaps, and nothing placed in a halo
+    set clashes 0
+    set names [dict keys $boxes]
+    foreach a $names {
+        foreach b $names {
+            if {$a < $b && [overlap [dict get $boxes $a] [dict get $boxes $b]] > 0} {
+                incr clashes
+            }
+        }
+    }
+    result "macro overlaps" [expr {$clashes == 0}] "$clashes"
+    set intruders 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set cell [box_um [$inst getBBox]]
+        foreach box [dict values $boxes] {
+            if {[overlap $cell [grow $box [expr {$halo - 0.001}]]] > 0} {
+                incr intruders
+                break
+            }
+        }
+    }
+    result "macro halos" [expr {$intruders == 0}] "$intruders cells within $halo um of a macro"
+    return [dict values $boxes]
+}
+
+# Pin edges from the port table of the interface specification
+proc interface_edges {} {
+    set document [file join $::env(ABALONE_FLOW) .. doc interface.rst]
+    set file [open $document]
+    set edges {}
+    foreach line [split [read $file] "\n"] {
+        set columns [regexp -all -inline {\S(?:\S| (?! ))*} $line]
+        if {[llength $columns] < 6} continue
+        set edge [lindex $columns 4]
+        if {$edge ni {north south east west}} continue
+        foreach name [split [lindex $columns 0] ","] {
+            dict set edges [string trim $name] $edge
+        }
+    }
+    close $file
+    if {![dict size $edges]} {
+        error "no port table found in $document"
+    }
+    return $edges
+}
+
+proc check_pins {plan} {
+    set block [plan_block]
+    lassign [box_um [$block getDieArea]] x0 y0 x1 y1
+    set band_y [dict get $plan band_y]
+    set edges [interface_edges]
+    set wrong {}
+    set unplaced 0
+    set layers {}
+    set outside_band 0
+    set unlisted {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set base [regsub {\[\d+\]$} $name ""]
+        set wanted ""
+        dict for {pattern edge} $edges {
+            if {[string match $pattern $base]} {
+                set wanted $edge
+            }
+        }
+        if {$wanted eq ""} {
+            lappend unlisted $name
+            continue
+        }
+        set bpins [$bterm getBPins]
+        if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] ni {PLACED FIRM LOCKED}} {
+            incr unplaced
+            continue
+        }
+        set box [[lindex [[lindex $bpins 0] getBoxes] 0] getBox]
+        lassign [box_um $box] px0 py0 px1 py1
+        dict set layers [[[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer] getName] 1
+        set edge [expr {$py1 >= $y1 - 0.01 ? "north" : $py0 <= $y0 + 0.01 ? "south" :
+                        $px0 <= $x0 + 0.01 ? "west" : $px1 >= $x1 - 0.01 ? "east" : "inside"}]
+        if {$edge ne $wanted} {
+            lappend wrong "$name $edge"
+        }
+        if {[string match rx_* $name] && $py0 < $band_y - 0.01} {
+            incr outside_band
+        }
+    }
+    result "pins listed" [expr {![llength $unlisted]}] "[llength $unlisted] not in the port table [lrange $unlisted 0 4]"
+    result "pins placed" [expr {$unplaced == 0}] "$unplaced not placed"
+    result "pin edges" [expr {![llength $wrong]}] "[llength $wrong] on the wrong edge [lrange $wrong 0 4]"
+    result "receive pins in band" [expr {$outside_band == 0}] "$outside_band below the band"
+    set high [lsearch -all -inline -not -regexp [dict keys $layers] {^M[2-7]$}]
+    result "pin layers" [expr {![llength $high]}] "[lsort [dict keys $layers]]"
+}
+
+# scan chains, traced from scan_in to scan_out
+proc pin_clocks {pin} {
+    return [lsort -unique [lmap clock [get_property [get_pins $pin] clocks] {get_name $clock}]]
+}
+
+proc check_chains {} {
+    set block [plan_block]
+    set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
+    set on_chain {}
+    for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+        set wanted [lindex $chain_clocks $chain]
+        set scan_in [$block findBTerm "scan_in\[$chain\]"]
+        set scan_out [$block findBTerm "scan_out\[$chain\]"]
+        set net [$scan_in getNet]
+        set flops {}
+        set foreign 0
+        set broken ""
+        while {1} {
+            set next {}
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    lappend next [$iterm getInst]
+                }
+            }
+            if {[llength $next] != 1} {
+                if {[llength $next] > 1} {
+                    set broken "fans out at [$net getName]"
+                }
+                break
+            }
+            set flop [lindex $next 0]
+            if {$flop in $on_chain || [llength $flops] > 100000} {
+                set broken "loops at [$flop getName]"
+                break
+            }
+            lappend flops $flop
+            lappend on_chain $flop
+            if {[pin_clocks [$flop getName]/CLK] ne $wanted} {
+                incr foreign
+            }
+            set net [[$flop findITerm QN] getNet]
+            if {$net eq "NULL"} {
+                set broken "stops at [$flop getName]"
+                break
+            }
+        }
+        set ends [expr {$broken eq "" && [llength $flops] && [$scan_out getNet] eq $net}]
+        result "scan chain $chain" [expr {$ends && $foreign == 0}] \
+            "[llength $flops] flops on $wanted, $foreign on another clock[expr {$ends ? "" : ", not ending on scan_out: $broken"}]"
+    }
+
+    # every register is on a chain but the synchronizers and the dividers
+    set dividers [plan_divider_flops]
+    set left {}
+    set synchronizers 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+        if {$inst in $on_chain || $inst in $dividers} continue
+        if {[string match DFFASR* [$master getName]]} {
+            incr synchronizers
+            continue
+        }
+        lappend left [$inst getName]
+    }
+    set ends_on_divider 0
+    foreach flop $dividers {
+        if {$flop in $on_chain} {
+            incr ends_on_divider
+        }
+    }
+    result "registers on chains" [expr {![llength $left] && !$ends_on_divider}] \
+        "[llength $on_chain] on chains, $synchronizers synchronizer flops and 2 dividers off, [llength $left] others off [lrange $left 0 3]"
+}
+
+# threshold voltage share
+proc check_vt {} {
+    set cells 0
+    set slvt 0
+    foreach inst [[plan_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    result "SLVT share" [expr {$cells > 0 && $slvt <= 0.35 * $cells}] \
+        [format "%d of %d cells, %.1f%%, at most 35%%" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
+}
+
+# grid layers
+proc check_layers {} {
+    set block [plan_block]
+    set supply_layers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia]} {
+                    dict set supply_layers [[$wire getTechLayer] getName] 1
+                }
+            }
+        }
+    }
+    set layers [lsort [dict keys $supply_layers]]
+    result "grid layers" [expr {$layers eq {M1 M2 M5 M6 M7 M8 M9}}] $layers
+}
+
+if {[catch {
+    source $::env(ABALONE_FLOW)/plan.tcl
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    read_db $::env(CHECK_ODB)
+    read_sdc [file rootname $::env(CHECK_ODB)].sdc
+    puts "check_floorplan: $::env(CHECK_ODB)"
+
+    check_settings
+    set plan [plan_geometry]
+    check_die $plan
+    set macros [check_macros $plan]
+    check_utilization $plan $macros
+    check_members $plan
+    check_pins $plan
+    check_chains
+    check_vt
+    check_layers
+} message]} {
+    puts "MISS check could not run: $message"
+    exit 1
+}
+
+puts "check_floorplan: $checked items, $failures missed"
+exit [expr {$failures ? 1 : 0}]
