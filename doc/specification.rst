@@ -330,8 +330,8 @@ reset. The divided clocks keep running through the reset, so every clk_half
 and clk_qtr register sees it on its own edges, at least twice. The three
 domains leave reset on the same clk_core edge, which is a clk_qtr rising edge,
 15 clk_core cycles after rst_n rises. The domains enter reset on their own
-edges, clk_core within three edges of rst_n falling, so up to three more output
-samples leave the dac ports after rst_n falls. From then on dac_valid is low
+edges, clk_core on the fourth edge after rst_n falls at the latest, so up to four
+more output samples leave the dac ports after rst_n falls. From then on dac_valid is low
 and the dac outputs are zero. rst_n must be held low for at least
 8 clk_qtr periods (32 clk_core cycles), which leaves margin over the
 synchronizer's own pulse-width limit.

@@ -12,6 +12,12 @@ convert_liberty_areas
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
 synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
 
+# adders of the clk_core units
+# Their sums sit on the 889 ps paths. A Kogge-Stone carry tree there was 100 ps
+# faster than the ripple chain that ABC restructures, for a sixth more adder cells.
+techmap -map +/techmap.v -map +/choices/kogge-stone.v \
+    cordic_vector phasor pd_datapath region_unit region_table capture_unit
+
 # memories must all be macros
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \

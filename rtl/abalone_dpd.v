@@ -96,6 +96,7 @@ module abalone_dpd #(
     wire [15:0]  sample_i;
     wire [15:0]  sample_q;
     wire [9:0]   envelope;
+    wire         dac_valid_next;
     wire [2:0]   region0;
     wire [2:0]   region1;
     wire [2:0]   region2;
@@ -128,8 +129,9 @@ module abalone_dpd #(
         .tx_env    (tx_env),
         .tx_valid  (tx_valid),
         .envelope  (envelope),
-        .dac_env   (dac_env),
-        .dac_valid (dac_valid)
+        .dac_env        (dac_env),
+        .dac_valid      (dac_valid),
+        .dac_valid_next (dac_valid_next)
     );
 
     region_unit u_region (
@@ -172,7 +174,8 @@ module abalone_dpd #(
         .region2  (region2),
         .table_a  (table_a),
         .table_b  (table_b),
-        .supply   (table_supply),
+        .supply         (table_supply),
+        .dac_valid_next (dac_valid_next),
         .dac_i    (dac_i),
         .dac_q    (dac_q)
     );

@@ -30,6 +30,16 @@ module cordic_vector (
         end
     endfunction
 
+    function [71:0] compress36;
+        input [35:0] a;
+        input [35:0] b;
+        input [35:0] c;
+        begin
+            compress36[35:0] = a ^ b ^ c;
+            compress36[71:36] = {(a[34:0] & b[34:0]) | (a[34:0] & c[34:0]) | (b[34:0] & c[34:0]), 1'b0};
+        end
+    endfunction
+
     // input register
     reg [15:0] in_i;
     reg [15:0] in_q;
@@ -65,8 +75,9 @@ module cordic_vector (
     wire delta_carry = sign_i;
 
     // micro-rotation 1 from x1 / 8 and y1 / 8 without their sums
-    wire [17:0] y_1_coarse = gamma_i + delta_q + {16'd0, {1'b0, gamma_carry} + {1'b0, delta_carry}};
-    wire dir_1 = ~y_1_coarse[17];
+    wire [41:0] y_1_save = compress({{3{gamma_i[17]}}, gamma_i}, {{3{delta_q[17]}}, delta_q}, {20'd0, delta_carry}, gamma_carry);
+    wire [20:0] y_1_coarse = y_1_save[20:0] + y_1_save[41:21];
+    wire dir_1 = ~y_1_coarse[20];
 
     // x2 / 4 = 2 x1 / 8 +- y1 / 8 and y2 / 4 = 2 y1 / 8 -+ x1 / 8
     wire [20:0] alpha_i_double = {{2{alpha_i[17]}}, alpha_i, 1'b0};
@@ -233,9 +244,17 @@ module cordic_vector (
         end
     endgenerate
 
-    // magnitude scaling by round(2^16 / K)
-    wire [20:0] x_last = x_pipe[167:147];
-    wire [36:0] x_scaled = x_last * 16'd39797;
+    // magnitude scaling by round(2^16 / K) = 39797, bits 15 12 11 9 8 6 5 4 2 0
+    wire [35:0] x_last = {15'd0, x_pipe[167:147]};
+    wire [71:0] scale_level1a = compress36(x_last << 15, x_last << 12, x_last << 11);
+    wire [71:0] scale_level1b = compress36(x_last << 9, x_last << 8, x_last << 6);
+    wire [71:0] scale_level1c = compress36(x_last << 5, x_last << 4, x_last << 2);
+    wire [71:0] scale_level2a = compress36(scale_level1a[35:0], scale_level1a[71:36], scale_level1b[35:0]);
+    wire [71:0] scale_level2b = compress36(scale_level1b[71:36], scale_level1c[35:0], scale_level1c[71:36]);
+    wire [71:0] scale_level3 = compress36(scale_level2a[35:0], scale_level2a[71:36], scale_level2b[35:0]);
+    wire [71:0] scale_level4 = compress36(scale_level3[35:0], scale_level3[71:36], scale_level2b[71:36]);
+    wire [71:0] scale_level5 = compress36(scale_level4[35:0], scale_level4[71:36], x_last);
+    wire [35:0] x_scaled = scale_level5[35:0] + scale_level5[71:36];
 
     always @(posedge clk) begin
         if (!rst_n) begin

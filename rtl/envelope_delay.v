@@ -1,10 +1,11 @@
-// Envelope and valid delay matched to the sample path, with a tap for the supply terms
+// Envelope and valid delay matched to the sample path, with taps for the datapath
 module envelope_delay (
     input  wire       clk,
     input  wire       rst_n,
     input  wire [9:0] tx_env,
     input  wire       tx_valid,
     output wire [9:0] envelope,
+    output wire       dac_valid_next,
     output wire [9:0] dac_env,
     output wire       dac_valid
 );
@@ -40,6 +41,9 @@ module envelope_delay (
 
     // tap beside the magnitude and phasor outputs
     assign envelope = delay_pipe[11*9 +: 10];
+
+    // valid of the sample entering the output register
+    assign dac_valid_next = delay_pipe[11*(STAGES-1)-1];
 
     // output register
     assign dac_env = delay_pipe[11*(STAGES-1) +: 10];

@@ -18,6 +18,7 @@ module pd_datapath (
     input  wire [863:0] table_a,
     input  wire [863:0] table_b,
     input  wire [55:0]  supply,
+    input  wire         dac_valid_next,
     output reg  [15:0]  dac_i,
     output reg  [15:0]  dac_q
 );
@@ -57,79 +58,6 @@ module pd_datapath (
             end
         end
     endfunction
-
-    // table select and Booth encoding
-    function [35:0] select_entry;
-        input [287:0] entries;
-        input [2:0] index;
-        begin
-            case (index)
-                3'd0: select_entry = entries[35:0];
-                3'd1: select_entry = entries[71:36];
-                3'd2: select_entry = entries[107:72];
-                3'd3: select_entry = entries[143:108];
-                3'd4: select_entry = entries[179:144];
-                3'd5: select_entry = entries[215:180];
-                3'd6: select_entry = entries[251:216];
-                default: select_entry = entries[287:252];
-            endcase
-        end
-    endfunction
-
-    reg [35:0] a_tap0;
-    reg [35:0] a_tap1;
-    reg [35:0] a_tap2;
-    reg [35:0] b_tap0;
-    reg [35:0] b_tap1;
-    reg [35:0] b_tap2;
-    reg [41:0] c24_digits;
-    reg [41:0] c25_digits;
-    reg [47:0] u_digits0;
-    reg [47:0] u_digits1;
-    reg [47:0] u_digits2;
-    reg [47:0] s_digits0;
-    reg [47:0] s_digits1;
-    reg [47:0] s_digits2;
-    reg [35:0] phi24;
-    reg [35:0] phi25;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            a_tap0 <= 36'd0;
-            a_tap1 <= 36'd0;
-            a_tap2 <= 36'd0;
-            b_tap0 <= 36'd0;
-            b_tap1 <= 36'd0;
-            b_tap2 <= 36'd0;
-            c24_digits <= 42'd0;
-            c25_digits <= 42'd0;
-            u_digits0 <= 48'd0;
-            u_digits1 <= 48'd0;
-            u_digits2 <= 48'd0;
-            s_digits0 <= 48'd0;
-            s_digits1 <= 48'd0;
-            s_digits2 <= 48'd0;
-            phi24 <= 36'd0;
-            phi25 <= 36'd0;
-        end else begin
-            a_tap0 <= select_entry(table_a[287:0], region0);
-            a_tap1 <= select_entry(table_a[575:288], region1);
-            a_tap2 <= select_entry(table_a[863:576], region2);
-            b_tap0 <= select_entry(table_b[287:0], region0);
-            b_tap1 <= select_entry(table_b[575:288], region1);
-            b_tap2 <= select_entry(table_b[863:576], region2);
-            c24_digits <= {booth_encode14(supply[27:14]), booth_encode14(supply[13:0])};
-            c25_digits <= {booth_encode14(supply[55:42]), booth_encode14(supply[41:28])};
-            u_digits0 <= {booth_encode16(u_early[31:16]), booth_encode16(u_early[15:0])};
-            u_digits1 <= u_digits0;
-            u_digits2 <= u_digits1;
-            s_digits0 <= {booth_encode16(s_early[31:16]), booth_encode16(s_early[15:0])};
-            s_digits1 <= s_digits0;
-            s_digits2 <= s_digits1;
-            phi24 <= {envelope_u_i[25], envelope_u_i[25:9], envelope_u_q[25], envelope_u_q[25:9]};
-            phi25 <= {{2{envelope_s_i[25]}}, envelope_s_i[25:10], {2{envelope_s_q[25]}}, envelope_s_q[25:10]};
-        end
-    end
 
     // Booth row of an 18-bit multiplicand at weight 4^k
     // The row's sign bit is inverted and its weight subtracted once for all rows
@@ -241,18 +169,18 @@ module pd_datapath (
     endgenerate
 
     reg [4*2*27-1:0] envelope_products;
-    reg [31:0] u_early;
-    reg [31:0] s_early;
+    reg [31:0] u_region_stage;
+    reg [31:0] s_region_stage;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             envelope_products <= {4*2*27{1'b0}};
-            u_early <= 32'd0;
-            s_early <= 32'd0;
+            u_region_stage <= 32'd0;
+            s_region_stage <= 32'd0;
         end else begin
             envelope_products <= envelope_pairs;
-            u_early <= {phasor_i, phasor_q};
-            s_early <= {sample_i, sample_q};
+            u_region_stage <= {phasor_i, phasor_q};
+            s_region_stage <= {sample_i, sample_q};
         end
     end
 
@@ -261,6 +189,79 @@ module pd_datapath (
     wire [26:0] envelope_u_q = envelope_products[54 +: 27] + envelope_products[81 +: 27];
     wire [26:0] envelope_s_i = envelope_products[108 +: 27] + envelope_products[135 +: 27];
     wire [26:0] envelope_s_q = envelope_products[162 +: 27] + envelope_products[189 +: 27];
+
+    // table select and Booth encoding
+    function [35:0] select_entry;
+        input [287:0] entries;
+        input [2:0] index;
+        begin
+            case (index)
+                3'd0: select_entry = entries[35:0];
+                3'd1: select_entry = entries[71:36];
+                3'd2: select_entry = entries[107:72];
+                3'd3: select_entry = entries[143:108];
+                3'd4: select_entry = entries[179:144];
+                3'd5: select_entry = entries[215:180];
+                3'd6: select_entry = entries[251:216];
+                default: select_entry = entries[287:252];
+            endcase
+        end
+    endfunction
+
+    reg [35:0] a_tap0;
+    reg [35:0] a_tap1;
+    reg [35:0] a_tap2;
+    reg [35:0] b_tap0;
+    reg [35:0] b_tap1;
+    reg [35:0] b_tap2;
+    reg [41:0] c24_digits;
+    reg [41:0] c25_digits;
+    reg [47:0] u_digits0;
+    reg [47:0] u_digits1;
+    reg [47:0] u_digits2;
+    reg [47:0] s_digits0;
+    reg [47:0] s_digits1;
+    reg [47:0] s_digits2;
+    reg [35:0] phi24;
+    reg [35:0] phi25;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            a_tap0 <= 36'd0;
+            a_tap1 <= 36'd0;
+            a_tap2 <= 36'd0;
+            b_tap0 <= 36'd0;
+            b_tap1 <= 36'd0;
+            b_tap2 <= 36'd0;
+            c24_digits <= 42'd0;
+            c25_digits <= 42'd0;
+            u_digits0 <= 48'd0;
+            u_digits1 <= 48'd0;
+            u_digits2 <= 48'd0;
+            s_digits0 <= 48'd0;
+            s_digits1 <= 48'd0;
+            s_digits2 <= 48'd0;
+            phi24 <= 36'd0;
+            phi25 <= 36'd0;
+        end else begin
+            a_tap0 <= select_entry(table_a[287:0], region0);
+            a_tap1 <= select_entry(table_a[575:288], region1);
+            a_tap2 <= select_entry(table_a[863:576], region2);
+            b_tap0 <= select_entry(table_b[287:0], region0);
+            b_tap1 <= select_entry(table_b[575:288], region1);
+            b_tap2 <= select_entry(table_b[863:576], region2);
+            c24_digits <= {booth_encode14(supply[27:14]), booth_encode14(supply[13:0])};
+            c25_digits <= {booth_encode14(supply[55:42]), booth_encode14(supply[41:28])};
+            u_digits0 <= {booth_encode16(u_region_stage[31:16]), booth_encode16(u_region_stage[15:0])};
+            u_digits1 <= u_digits0;
+            u_digits2 <= u_digits1;
+            s_digits0 <= {booth_encode16(s_region_stage[31:16]), booth_encode16(s_region_stage[15:0])};
+            s_digits1 <= s_digits0;
+            s_digits2 <= s_digits1;
+            phi24 <= {envelope_u_i[25], envelope_u_i[25:9], envelope_u_q[25], envelope_u_q[25:9]};
+            phi25 <= {{2{envelope_s_i[25]}}, envelope_s_i[25:10], {2{envelope_s_q[25]}}, envelope_s_q[25:10]};
+        end
+    end
 
     // table products to carry-save pairs, p = 2m for a u and p = 2m + 1 for b s of tap m
     wire [215:0] table_x = {b_tap2, a_tap2, b_tap1, a_tap1, b_tap0, a_tap0};
@@ -450,9 +451,12 @@ module pd_datapath (
         end
     end
 
-    // output register
+    // output register, zero while dac_valid is low
     always @(posedge clk) begin
         if (!rst_n) begin
+            dac_i <= 16'd0;
+            dac_q <= 16'd0;
+        end else if (!dac_valid_next) begin
             dac_i <= 16'd0;
             dac_q <= 16'd0;
         end else begin

@@ -528,8 +528,8 @@ module abalone_dpd_tb;
             hit = last_rst_edge >= driven + 1;
             released = !hit && last_rst_edge >= driven + 1 - RELEASE_WINDOW;
             dropped = !dac_valid && dac_i == 16'd0 && dac_q == 16'd0;
-            // the core domain enters reset within three edges of rst_n falling
-            if (hit && cycle - rst_fall_edge < 3) begin
+            // the core domain enters reset on the fourth edge after rst_n falls at the latest
+            if (hit && cycle - rst_fall_edge < 4) begin
                 if (!dropped && !sample_matches(slot))
                     report_mismatch("output as rst_n falls", slot);
             end else if (hit) begin
