@@ -40,7 +40,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -74,7 +74,8 @@
       "+test=collide",
       "+test=reset_core +seed=1",
       "+test=reset_axi +seed=2",
-      "+test=reset_both +seed=3"
+      "+test=reset_both +seed=3",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",

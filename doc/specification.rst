@@ -242,9 +242,10 @@ fold and vectoring, 16 micro-rotations, 2 a cycle  8
 magnitude scaling and last phasor stage            1
 region compare                                     1
 table select (a, b, c24, c25)                      1
-products a u, b s and the supply products          3
+products a u, b s and supply, carry-save pairs     2
 tap sum                                            2
-rounding, saturation, output register              1
+rounding and saturation                            1
+output register                                    1
 total, against a limit of 22                       18
 ================================================== ======
 

@@ -8,7 +8,7 @@ export PLATFORM    = asap7
 export DESIGN_NAME = abalone_dpd
 
 # sources
-LANES ?= 2
+LANES ?= 1
 RTL_FILES ?= $(filter-out %/fakeram%.v %/fakeregfile%.v,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.v)))
 export VERILOG_FILES      = $(RTL_FILES)
 export VERILOG_TOP_PARAMS = LANES $(LANES)
@@ -65,7 +65,13 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_place.tcl
 export PIN_LAYERS_ACROSS    = M4 M6
 export PIN_LAYERS_UPRIGHT   = M5
 export PIN_SPACING          = -corner_avoidance 0.5 -min_distance 0.1
+# Placement regions for the real-time column, the tables and the receive stages.
+# At 130,000 cells global placement did not converge with them (overflow held at
+# 0.83 in the real-time region after 10,000 iterations), so they are off by default.
+FLOW_REGIONS ?= 0
+ifeq ($(FLOW_REGIONS),1)
 export POST_PDN_TCL         = $(FLOW_DIR)/regions.tcl
+endif
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 
 # We skip the floorplan's setup repair, which works from wire-load guesses, and
@@ -81,14 +87,15 @@ export IO_PLACER_V           = $(PIN_LAYERS_UPRIGHT)
 export PLACE_PINS_ARGS       = $(PIN_SPACING)
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/regions_release.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
-export SETUP_SLACK_MARGIN    = 10
-export HOLD_SLACK_MARGIN     = 10
 
 # clock tree
 # The SDC is sourced again once the tree is built, so that port budgets follow
 # the registers' mean arrival. ORFS has unset SDC_FILE by then.
 export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export ABALONE_SDC            = $(SDC_FILE)
 

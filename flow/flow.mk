@@ -8,7 +8,7 @@ FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 FLOW_HOME   ?= /opt/orfs/flow
 
-LANES        ?= 2
+LANES        ?= 1
 FLOW_VARIANT ?= base
 FLOW_THREADS ?= 8
 FLOW_WORK    := $(PROJECT_DIR)/build/flow
@@ -37,7 +37,8 @@ FLOORPLAN_INPUTS = cat $(FLOW_STAMPS)/synth $(FLOW_DIR)/plan.tcl $(FLOW_DIR)/flo
     $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/pin_place.tcl \
     $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/layer_rc.tcl; \
     sed -n '/^\# floorplan$$/,/^\# placement$$/p' $(CONFIG)
-PLACE_INPUTS = cat $(FLOW_STAMPS)/floorplan $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/place_repair.tcl; \
+PLACE_INPUTS = cat $(FLOW_STAMPS)/floorplan $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/regions_release.tcl \
+    $(FLOW_DIR)/place_repair.tcl; \
     sed -n '/^\# placement$$/,$$p' $(CONFIG)
 
 # tool versions and settings that live outside the files

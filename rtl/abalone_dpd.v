@@ -1,6 +1,6 @@
 // ABALONE-DPD top: real-time predistorter, adaptation path and receive pipe
 module abalone_dpd #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     // clocks and resets
     input  wire         clk_core,

@@ -403,6 +403,7 @@ proc check_layers {} {
 
 if {[catch {
     source $::env(ABALONE_FLOW)/plan.tcl
+    source $::env(SCRIPTS_DIR)/util.tcl
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
     read_db $::env(CHECK_ODB)
     read_sdc [file rootname $::env(CHECK_ODB)].sdc

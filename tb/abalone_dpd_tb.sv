@@ -7,8 +7,11 @@ module abalone_dpd_tb;
     localparam int DESC_WORDS = 512;
     localparam int LATENCY = 18;
     localparam int RING = 64;
-    localparam int RELEASE_WINDOW = 24;
+    // The domains leave reset 15 clk_core edges after rst_n rises, so a sample driven
+    // within 14 edges of the last edge with rst_n low is dropped and the next one is not.
+    localparam int RELEASE_WINDOW = 14;
     localparam int AXI_TIMEOUT_HP = 4000;
+    localparam int SHIFT_COEF_CYCLES = 7;
     localparam int COEF_WAIT_LIMIT = 64 * 4 + 48;
     localparam int FILL_HP = 120;
     localparam real DRIVE_NS = 0.010;
@@ -258,7 +261,7 @@ module abalone_dpd_tb;
     end
 
     always @(negedge clk_rx) begin
-        if (rx_edges >= 4 && rx_out !== rx_history[2])
+        if (!test_mode && rx_edges >= 4 && rx_out !== rx_history[2])
             fail($sformatf("rx_out %h, expected %h from two clk_rx edges earlier", rx_out, rx_history[2]));
     end
 
@@ -536,8 +539,8 @@ module abalone_dpd_tb;
                 if (!dropped)
                     report_mismatch("output during rst_n", slot);
             end else if (released) begin
-                if (!dropped && !sample_matches(slot))
-                    report_mismatch("first samples after rst_n", slot);
+                if (!dropped)
+                    report_mismatch("sample taken before the reset release", slot);
             end else begin
                 if (!sample_matches(slot))
                     report_mismatch("dac mismatch", slot);
@@ -1684,6 +1687,99 @@ module abalone_dpd_tb;
         wait_cycles(300);
     endtask
 
+
+    // scan capture mode
+    // With test_mode high every tree root takes scan_clk, the half and qtr roots through
+    // the delay that matches the divider stage. The slave must then act on rising scan_clk
+    // edges only, and a COEF read must cross to the solver at the full scan_clk rate.
+    logic scan_run = 1'b0;
+
+    initial begin
+        forever begin
+            #5.0;
+            if (scan_run)
+                scan_clk = !scan_clk;
+            else
+                scan_clk = 1'b0;
+        end
+    end
+
+    always @(negedge scan_clk) begin
+        logic [39:0] held;
+        if (scan_run) begin
+            held = {s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp, s_axi_awready, s_axi_wready,
+                      s_axi_bvalid};
+            #1.0;
+            if (held != {s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp, s_axi_awready, s_axi_wready,
+                           s_axi_bvalid})
+                fail("an AXI4-Lite output changed on a falling scan_clk edge");
+        end
+    end
+
+    task automatic shift_read(input logic [11:0] addr, output logic [31:0] data, output int cycles);
+        logic accepted;
+        logic done;
+        @(negedge scan_clk);
+        s_axi_araddr = addr;
+        s_axi_arvalid = 1'b1;
+        s_axi_rready = 1'b1;
+        accepted = 1'b0;
+        done = 1'b0;
+        cycles = 0;
+        while (!done && cycles < 200) begin
+            if (!accepted && s_axi_arready)
+                accepted = 1'b1;
+            @(negedge scan_clk);
+            cycles = cycles + 1;
+            if (accepted)
+                s_axi_arvalid = 1'b0;
+            if (accepted && s_axi_rvalid) begin
+                data = s_axi_rdata;
+                if (s_axi_rresp != 2'b00)
+                    fail($sformatf("scan capture mode: read of %h answered %b", addr, s_axi_rresp));
+                done = 1'b1;
+            end
+        end
+        @(negedge scan_clk);
+        s_axi_rready = 1'b0;
+        if (!done)
+            fail($sformatf("scan capture mode: read of %h not answered", addr));
+    endtask
+
+    task automatic test_shift();
+        logic [31:0] data;
+        int cycles;
+        power_on();
+        stream_idle();
+        wait_cycles(LATENCY + 4);
+        check_on = 1'b0;
+        monitor_on = 1'b0;
+        test_mode = 1'b1;
+        scan_run = 1'b1;
+        repeat (8)
+            @(posedge scan_clk);
+        shift_read(A_ID, data, cycles);
+        if (data[31:16] != 16'hAB0D)
+            fail($sformatf("scan capture mode: ID reads %h", data));
+        if (cycles > 2)
+            fail($sformatf("scan capture mode: ID read took %0d scan_clk cycles, expected 2", cycles));
+        for (int k = 0; k < 26; k++) begin
+            shift_read(A_COEF + 12'(4 * k), data, cycles);
+            if (data != current_coef[k])
+                fail($sformatf("scan capture mode: COEF%0d reads %h", k, data));
+            if (cycles > SHIFT_COEF_CYCLES)
+                fail($sformatf("scan capture mode: COEF%0d read took %0d scan_clk cycles, expected %0d at most",
+                               k, cycles, SHIFT_COEF_CYCLES));
+        end
+        scan_run = 1'b0;
+        test_mode = 1'b0;
+        rx_edges = 0;
+        #20.0;
+        power_on();
+        stream_random(80);
+        wait_cycles(200);
+    endtask
+
     // watchdog
     real watchdog_us = 3000.0;
 
@@ -1706,6 +1802,7 @@ module abalone_dpd_tb;
             "reset_core": test_reset_core();
             "reset_axi": test_reset_axi();
             "reset_both": test_reset_both();
+            "shift": test_shift();
             default: fail("unknown test");
         endcase
         wait_cycles(LATENCY + 4);

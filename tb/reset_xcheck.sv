@@ -260,19 +260,24 @@ module reset_xcheck;
     end
 
     initial begin
-        // both resets from time zero, s_axi_aresetn for exactly 4 clk_half edges once half_phase is known
+        // both resets from time zero
+        // The divided clocks are unknown until the divider clear on rst_n's release, so
+        // rst_n goes first and s_axi_aresetn then gets its 4 clk_half edges on known clocks.
+        while (rst_low_edges < 32)
+            @(posedge clk_core);
+        #0.300;
+        rst_n = 1'b1;
+        // the domains leave reset 15 clk_core edges after rst_n rises
+        repeat (16)
+            @(posedge clk_core);
+        @(negedge clk_core);
+        core_checked = 1'b1;
         while (axi_low_edges < 4)
             @(posedge clk_core);
         #0.300;
         s_axi_aresetn = 1'b1;
         @(negedge clk_core);
         axi_checked = 1'b1;
-        while (rst_low_edges < 32)
-            @(posedge clk_core);
-        #0.300;
-        rst_n = 1'b1;
-        @(negedge clk_core);
-        core_checked = 1'b1;
 
         // the outputs read zero until the first sample
         // AXI registers at their reset values
