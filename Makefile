@@ -4,7 +4,7 @@ include flow/flow.mk
 SIGNOFF      = signoff run signoff/abalone_dpd.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all cases model-test xcheck bench mutants early ci
+.PHONY: all cases model-test xcheck bench mutants early ci clock_slack
 
 all: place
 
@@ -32,3 +32,11 @@ early: place
 
 # what CI runs on every landing
 ci: model-test xcheck mutants check_floorplan early
+
+# slack for each clock, corner and check on the placed database
+clock_slack: place
+	@$(ORFS) vars > /dev/null
+	for scene in slow fast; do for check in max min; do \
+	    (cd $(FLOW_HOME) && . $(FLOW_OBJECTS)/vars.sh && ODB=3_place.odb SDC=3_place.sdc SCENE=$$scene CHECK=$$check \
+	        openroad -no_splash -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/scripts/clock_slack.tcl) || exit 1; \
+	done; done

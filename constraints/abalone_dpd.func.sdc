@@ -112,10 +112,10 @@ set_max_delay 1600 -ignore_clock_latency -from [get_ports s_axi_aresetn]
 set_false_path -hold -from [get_ports s_axi_aresetn]
 
 # scan ports
-# The chains are stitched by clock domain, chains 0 to 3 on clk_core, 4 and 5 on
-# clk_half, 6 on clk_qtr and 7 on clk_rx. Here each scan port gets half of its
+# The chains are stitched by clock domain, chains 0 to 2 on clk_core, 3 and 4 on
+# clk_half, 5 and 6 on clk_qtr and 7 on clk_rx. Here each scan port gets half of its
 # domain's period, which leaves the chain's end flops an ordinary path.
-set scan_chain_clocks {clk_core clk_core clk_core clk_core clk_half clk_half clk_qtr clk_rx}
+set scan_chain_clocks {clk_core clk_core clk_core clk_half clk_half clk_qtr clk_qtr clk_rx}
 for {set chain 0} {$chain < 8} {incr chain} {
     set clock [lindex $scan_chain_clocks $chain]
     set outside [at_mean_arrival $clock]

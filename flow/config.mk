@@ -56,22 +56,20 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_CHANNEL     = 18
 export RECEIVE_BAND      = 12
-export RECEIVE_REACH     = 9
+export RECEIVE_REACH     = 8
 export REALTIME_UNITS    = u_cordic u_region u_datapath u_envelope
 export TABLE_UNITS       = u_table
-export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/plan_measure.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pin_place.tcl
 export PIN_LAYERS_ACROSS    = M4 M6
 export PIN_LAYERS_UPRIGHT   = M5
 export PIN_SPACING          = -corner_avoidance 0.5 -min_distance 0.1
-# Placement regions for the real-time column, the tables and the receive stages.
-# At 130,000 cells global placement did not converge with them (overflow held at
-# 0.83 in the real-time region after 10,000 iterations), so they are off by default.
-FLOW_REGIONS ?= 0
-ifeq ($(FLOW_REGIONS),1)
+# The receive stages always get their regions. The real-time column and the
+# region tables get theirs only with FLOW_REGIONS = 1 (see regions.tcl).
+export FLOW_REGIONS        ?= 0
 export POST_PDN_TCL         = $(FLOW_DIR)/regions.tcl
-endif
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 
 # We skip the floorplan's setup repair, which works from wire-load guesses, and
@@ -79,7 +77,7 @@ export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # scan
-export SCAN_CHAIN_CLOCKS = clk_core clk_core clk_core clk_core clk_half clk_half clk_qtr clk_rx
+export SCAN_CHAIN_CLOCKS = clk_core clk_core clk_core clk_half clk_half clk_qtr clk_qtr clk_rx
 
 # placement
 export IO_PLACER_H           = $(PIN_LAYERS_ACROSS)

@@ -33,7 +33,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 CONFIG = $(FLOW_DIR)/config.mk
 SYNTH_INPUTS = cat $(RTL_FILES) $(PROJECT_DIR)/constraints/abalone_dpd.func.sdc $(FLOW_DIR)/synth.tcl; \
     sed '/^\# floorplan$$/,$$d' $(CONFIG)
-FLOORPLAN_INPUTS = cat $(FLOW_STAMPS)/synth $(FLOW_DIR)/plan.tcl $(FLOW_DIR)/floorplan.tcl \
+FLOORPLAN_INPUTS = cat $(FLOW_STAMPS)/synth $(FLOW_DIR)/plan.tcl $(FLOW_DIR)/plan_measure.tcl \
     $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/pin_place.tcl \
     $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/regions.tcl $(FLOW_DIR)/layer_rc.tcl; \
     sed -n '/^\# floorplan$$/,/^\# placement$$/p' $(CONFIG)

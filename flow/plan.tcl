@@ -168,30 +168,31 @@ proc plan_geometry {} {
 }
 
 # Flops that a port reaches through nothing but inverters and buffers, with those
-# cells. ABC may put an inverter between a port and its flop.
+# cells: forward from an input port, back from an output port.
+proc plan_is_repeater {inst} {
+    return [regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]
+}
+
 proc plan_port_flops {port_pattern} {
     set found {}
     foreach bterm [[plan_block] getBTerms] {
         if {![string match $port_pattern [$bterm getName]]} continue
-        set nets [list [$bterm getNet]]
-        for {set level 0} {$level < 3 && [llength $nets]} {incr level} {
+        set net [$bterm getNet]
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set nets [list $net]
+        for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
             set next {}
             foreach net $nets {
                 foreach iterm [$net getITerms] {
+                    if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
                     set inst [$iterm getInst]
-                    if {$inst in $found} continue
-                    set master [$inst getMaster]
-                    if {[$master isSequential]} {
+                    if {[[$inst getMaster] isSequential]} {
                         lappend found $inst
-                    } elseif {[regexp {^(INV|BUF|HB)} [$master getName]]} {
+                    } elseif {[plan_is_repeater $inst]} {
                         lappend found $inst
-                        foreach other [$inst getITerms] {
-                            if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
-                                lappend next [$other getNet]
-                            }
-                            if {[$other isInputSignal] && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
-                                lappend next [$other getNet]
-                            }
+                        set onward [expr {$input ? [$inst getFirstOutput] : [$inst getFirstInput]}]
+                        if {$onward ne "NULL" && [$onward getNet] ne "NULL"} {
+                            lappend next [$onward getNet]
                         }
                     }
                 }
@@ -199,7 +200,7 @@ proc plan_port_flops {port_pattern} {
             set nets $next
         }
     }
-    return $found
+    return [lsort -unique $found]
 }
 
 # The divider flops drive the kit buffers that carry clk_half and clk_qtr, at

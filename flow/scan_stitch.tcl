@@ -36,20 +36,33 @@ proc output_net {block inst} {
     return $net
 }
 
-# Each port net's tie cell goes once the chain drives the port.
-proc drive_port {block port net} {
-    set old [$port getNet]
-    $port disconnect
-    $port connect $net
-    if {$old ne "NULL"} {
-        foreach iterm [$old getITerms] {
-            if {[string match TIE* [[[$iterm getInst] getMaster] getName]] && [llength [$old getITerms]] == 1} {
-                odb::dbInst_destroy [$iterm getInst]
-            }
+# The port buffers stay: a chain starts behind scan_in's buffer and ends ahead of
+# scan_out's, in place of the tie cell that held the port low.
+proc port_side_net {bterm} {
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+    }
+    return $net
+}
+
+proc drive_port {bterm net} {
+    set sink $bterm
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set sink [[$driver getInst] getFirstInput]
+    }
+    set old [$sink getNet]
+    $sink disconnect
+    $sink connect $net
+    foreach iterm [$old getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]] && [llength [$old getITerms]] == 1} {
+            odb::dbInst_destroy [$iterm getInst]
         }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-            odb::dbNet_destroy $old
-        }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+        odb::dbNet_destroy $old
     }
 }
 
@@ -69,12 +82,12 @@ foreach clock [lsort -unique $chain_clocks] {
         }
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
-        set net [$scan_in getNet]
+        set net [port_side_net $scan_in]
         foreach inst $members {
             [$inst findITerm SI] connect $net
             set net [output_net $block $inst]
         }
-        drive_port $block $scan_out $net
+        drive_port $scan_out $net
         puts $report "$chain $clock [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
         incr part
     }

@@ -1,4 +1,6 @@
-# Scan flops in place of the plain ones, before placement sizes the die's use
+# Scan flops in place of the plain ones, before placement
+
+source $::env(ABALONE_FLOW)/plan.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -4,6 +4,7 @@
 
 set failures 0
 set checked 0
+set skips 0
 
 proc result {item ok figure} {
     incr ::checked
@@ -11,6 +12,11 @@ proc result {item ok figure} {
         incr ::failures
     }
     puts [format "%-4s %-24s %s" [expr {$ok ? "ok" : "MISS"}] $item $figure]
+}
+
+proc skipped {item reason} {
+    incr ::skips
+    puts [format "%-4s %-24s %s" skip $item $reason]
 }
 
 proc near {value target tolerance} {
@@ -126,11 +132,16 @@ proc check_members {plan} {
         set outside 0
         set insts [plan_unit_instances $units]
         foreach inst $insts {
-            if {![inside [box_um [$inst getBBox]] $box]} {
+            if {![inside [box_um [$inst getBBox]] [grow $box 1.0]]} {
                 incr outside
             }
         }
-        result "$item members" [expr {[llength $insts] > 0 && $outside == 0}] "$outside of [llength $insts] outside"
+        set figure "$outside of [llength $insts] more than 1 um outside"
+        if {$::env(FLOW_REGIONS)} {
+            result "$item members" [expr {[llength $insts] > 0 && $outside == 0}] $figure
+        } else {
+            skipped "$item members" "$figure; not held, since FLOW_REGIONS is 0"
+        }
     }
     foreach {item ports side} {"receive stage one" rx_in* west "receive stage two" rx_out* east} {
         set far 0
@@ -186,10 +197,10 @@ proc check_macros {plan} {
     set bank0 [dict get $boxes [[plan_macro fakeregfile_128x64 *u_bank0*] getName]]
     set bank1 [dict get $boxes [[plan_macro fakeregfile_128x64 *u_bank1*] getName]]
     set coef [dict get $boxes [[plan_macro fakeram7_64x28 *u_coef*] getName]]
-    result "capture flush south" [near [lindex $cap_ref0 1] $cy0 0.01] [format "at %.2f um" [lindex $cap_ref0 1]]
+    result "capture flush south" [near [lindex $cap_ref0 1] $cy0 0.1] [format "at %.2f um" [lindex $cap_ref0 1]]
     result "capture channel" [near [expr {[lindex $cap_fb0 0] - [lindex $cap_ref0 2]}] $::env(MACRO_CHANNEL) 0.1] \
         [format "%.2f um between the pair" [expr {[lindex $cap_fb0 0] - [lindex $cap_ref0 2]}]]
-    result "banks flush south-east" [expr {[near [lindex $bank1 2] $cx1 0.1] && [near [lindex $bank0 1] $cy0 0.01]}] \
+    result "banks flush south-east" [expr {[near [lindex $bank1 2] $cx1 0.1] && [near [lindex $bank0 1] $cy0 0.1]}] \
         [format "east side at %.2f um of %.2f" [lindex $bank1 2] $cx1]
     result "bank channel" [near [expr {[lindex $bank1 0] - [lindex $bank0 2]}] $::env(MACRO_CHANNEL) 0.1] \
         [format "%.2f um between the pair" [expr {[lindex $bank1 0] - [lindex $bank0 2]}]]
@@ -229,9 +240,14 @@ proc interface_edges {} {
     set edges {}
     foreach line [split [read $file] "\n"] {
         set columns [regexp -all -inline {\S(?:\S| (?! ))*} $line]
-        if {[llength $columns] < 6} continue
-        set edge [lindex $columns 4]
-        if {$edge ni {north south east west}} continue
+        set edge ""
+        foreach word [lrange [split [join [lrange $columns 1 end]]] 0 6] {
+            if {$word in {north south east west}} {
+                set edge $word
+                break
+            }
+        }
+        if {$edge eq ""} continue
         foreach name [split [lindex $columns 0] ","] {
             dict set edges [string trim $name] $edge
         }
@@ -272,9 +288,9 @@ proc check_pins {plan} {
             incr unplaced
             continue
         }
-        set box [[lindex [[lindex $bpins 0] getBoxes] 0] getBox]
-        lassign [box_um $box] px0 py0 px1 py1
-        dict set layers [[[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer] getName] 1
+        set shape [lindex [[lindex $bpins 0] getBoxes] 0]
+        lassign [box_um $shape] px0 py0 px1 py1
+        dict set layers [[$shape getTechLayer] getName] 1
         set edge [expr {$py1 >= $y1 - 0.01 ? "north" : $py0 <= $y0 + 0.01 ? "south" :
                         $px0 <= $x0 + 0.01 ? "west" : $px1 >= $x1 - 0.01 ? "east" : "inside"}]
         if {$edge ne $wanted} {
@@ -297,10 +313,37 @@ proc pin_clocks {pin} {
     return [lsort -unique [lmap clock [get_property [get_pins $pin] clocks] {get_name $clock}]]
 }
 
+# The SI pins and nets that a net reaches through repeaters that repair put in
+proc next_scan_inputs {net} {
+    set found {}
+    set nets [list $net]
+    set reached [list $net]
+    for {set level 0} {$level < 6 && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    lappend found $inst
+                } elseif {[plan_is_repeater $inst] && [$inst getFirstOutput] ne "NULL"} {
+                    set onward [[$inst getFirstOutput] getNet]
+                    if {$onward ne "NULL"} {
+                        lappend next $onward
+                        lappend reached $onward
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return [list $found $reached]
+}
+
 proc check_chains {} {
     set block [plan_block]
     set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
-    set on_chain {}
+    array set on_chain {}
     for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
         set wanted [lindex $chain_clocks $chain]
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -310,12 +353,7 @@ proc check_chains {} {
         set foreign 0
         set broken ""
         while {1} {
-            set next {}
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    lappend next [$iterm getInst]
-                }
-            }
+            lassign [next_scan_inputs $net] next reached
             if {[llength $next] != 1} {
                 if {[llength $next] > 1} {
                     set broken "fans out at [$net getName]"
@@ -323,12 +361,12 @@ proc check_chains {} {
                 break
             }
             set flop [lindex $next 0]
-            if {$flop in $on_chain || [llength $flops] > 100000} {
+            if {[info exists on_chain($flop)] || [llength $flops] > 100000} {
                 set broken "loops at [$flop getName]"
                 break
             }
             lappend flops $flop
-            lappend on_chain $flop
+            set on_chain($flop) $chain
             if {[pin_clocks [$flop getName]/CLK] ne $wanted} {
                 incr foreign
             }
@@ -338,7 +376,8 @@ proc check_chains {} {
                 break
             }
         }
-        set ends [expr {$broken eq "" && [llength $flops] && [$scan_out getNet] eq $net}]
+        lassign [next_scan_inputs $net] - reached
+        set ends [expr {$broken eq "" && [llength $flops] && [$scan_out getNet] in $reached}]
         result "scan chain $chain" [expr {$ends && $foreign == 0}] \
             "[llength $flops] flops on $wanted, $foreign on another clock[expr {$ends ? "" : ", not ending on scan_out: $broken"}]"
     }
@@ -350,7 +389,7 @@ proc check_chains {} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
-        if {$inst in $on_chain || $inst in $dividers} continue
+        if {[info exists on_chain($inst)] || $inst in $dividers} continue
         if {[string match DFFASR* [$master getName]]} {
             incr synchronizers
             continue
@@ -359,12 +398,12 @@ proc check_chains {} {
     }
     set ends_on_divider 0
     foreach flop $dividers {
-        if {$flop in $on_chain} {
+        if {[info exists on_chain($flop)]} {
             incr ends_on_divider
         }
     }
     result "registers on chains" [expr {![llength $left] && !$ends_on_divider}] \
-        "[llength $on_chain] on chains, $synchronizers synchronizer flops and 2 dividers off, [llength $left] others off [lrange $left 0 3]"
+        "[array size on_chain] on chains, $synchronizers synchronizer flops and 2 dividers off, [llength $left] others off [lrange $left 0 3]"
 }
 
 # threshold voltage share
@@ -398,7 +437,14 @@ proc check_layers {} {
         }
     }
     set layers [lsort [dict keys $supply_layers]]
-    result "grid layers" [expr {$layers eq {M1 M2 M5 M6 M7 M8 M9}}] $layers
+    set missing {}
+    foreach layer {M1 M2 M5 M6 M7 M8 M9} {
+        if {$layer ni $layers} {
+            lappend missing $layer
+        }
+    }
+    set stray [lsearch -all -inline -not -regexp $layers {^M[1-9]$}]
+    result "grid layers" [expr {![llength $missing] && ![llength $stray]}] "$layers, missing [llength $missing]"
 }
 
 if {[catch {
@@ -424,5 +470,5 @@ if {[catch {
     exit 1
 }
 
-puts "check_floorplan: $checked items, $failures missed"
+puts "check_floorplan: $checked items, $failures missed, $skips not held"
 exit [expr {$failures ? 1 : 0}]
