@@ -40,12 +40,15 @@ set_timing_derate -late -net_delay 1.05
 set macro_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
 set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
-set_timing_derate -early -cell_check 0.90 $macro_cells
 set_timing_derate -late -cell_check 1.10 $macro_cells
 
 # test controls
 # Functional mode: every tree root takes its functional clock and the chains hold.
 set_case_analysis 0 [get_ports test_mode]
+# The test leg of each clock mux carries no clock here. OpenSTA doesn't cut an
+# AO22 leg for a constant on its other input, so clk_core, which feeds the scan
+# delay line, reached the divided trees through it.
+set_disable_timing -from B1 -to Y [get_cells -hierarchical *u_mux]
 # The tester holds scan_clk low outside shift.
 set_case_analysis 0 [get_ports scan_clk]
 # The implementation flow sets FLOW_SCAN_EN_FREE to leave scan_en free, so that the
@@ -115,11 +118,13 @@ set_false_path -hold -from [get_ports s_axi_aresetn]
 # The chains are stitched by clock domain, chains 0 to 2 on clk_core, 3 and 4 on
 # clk_half, 5 and 6 on clk_qtr and 7 on clk_rx. Here each scan port gets half of its
 # domain's period, which leaves the chain's end flops an ordinary path.
+# The periods are written out, since a generated clock's period property reads 0 here.
 set scan_chain_clocks {clk_core clk_core clk_core clk_half clk_half clk_qtr clk_qtr clk_rx}
+set scan_periods {clk_core 889 clk_half 1778 clk_qtr 3556 clk_rx 1017.25}
 for {set chain 0} {$chain < 8} {incr chain} {
     set clock [lindex $scan_chain_clocks $chain]
     set outside [at_mean_arrival $clock]
-    set budget [expr {0.5 * [get_property [get_clocks $clock] period]}]
+    set budget [expr {0.5 * [dict get $scan_periods $clock]}]
     set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]

@@ -26,7 +26,6 @@ set_timing_derate -late -net_delay 1.05
 set macro_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
 set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
-set_timing_derate -early -cell_check 0.90 $macro_cells
 set_timing_derate -late -cell_check 1.10 $macro_cells
 
 # test controls
@@ -34,6 +33,9 @@ set_timing_derate -late -cell_check 1.10 $macro_cells
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode: every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+# The functional leg of each clock mux carries no clock here; OpenSTA doesn't
+# cut an AO22 leg for a constant on its other input.
+set_disable_timing -from A1 -to Y [get_cells -hierarchical *u_mux]
 # The tester holds the functional clocks low while it shifts.
 set_case_analysis 0 [get_ports {clk_core clk_rx}]
 

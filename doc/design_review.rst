@@ -39,7 +39,7 @@ Findings
      - bench run test=review (case review: adapt, rewrite T1 with adaptation
        stopped, sweep the magnitude over old and new T1, then rst_n alone and
        adapt with the registers unchanged)
-     - open
+     - passed (bench, 5feb3c7)
    * - R2
      - rst_n stopped the divided clocks at any instant. A clk_half pulse of
        30 ps, against a minimum pulse width of 40 to 56 ps at SS, could corrupt
@@ -54,7 +54,7 @@ Findings
      - bench run test=reset_core (each clk_core phase of a clk_qtr period,
        during AXI traffic, with a load pending, access in the first cycle
        after release), signoff slack (pulse width)
-     - open
+     - bench passes (5feb3c7); pulse width not yet judged
    * - R3
      - The solver warm-started from ``u_coef``, which has no reset. At gate
        level it starts random, four sweeps from there give a table unlike the
@@ -65,8 +65,8 @@ Findings
        its snapshot differs from the stored threshold set (Solver, Clocks and
        resets).
      - signoff gatesim (three random starts and all ones), with the first
-       table of bench run test=chain equal to the model's
-     - open
+       table of bench run test=extra equal to the model's
+     - bench passes; gatesim not run
    * - R4
      - With no regularization, one sample that crosses T7 by 4 LSB with a
        residual of 20 LSB gives c7 = 5 against gains of a few tenths, and the
@@ -79,7 +79,7 @@ Findings
      - model tests test_r4_single_crossing_bounded (1 to 64 LSB) and
        test_r4_needs_the_diagonal_load, bench run test=review (closed loop
        through a PA model)
-     - open
+     - passed (bench and model)
    * - R5
      - The whole 210-cycle slot went to the lanes (189 entries at two lanes),
        leaving no room for a serial term build of about 25 cycles. A slot took
@@ -91,7 +91,7 @@ Findings
        margins).
      - bench run test=workload with a full-scale block, built at LANES 1, 2
        and 3, printing cycles a slot, model test test_full_scale_block_fits
-     - open
+     - measured at LANES 1 only (377 a slot)
    * - R6
      - A register behind a clock gate sees its synchronous reset only while
        the gate is open. The active table's gate enable came from the solver
@@ -100,9 +100,9 @@ Findings
      - high
      - Every clock gate's enable includes its domain's synchronized reset
        (Clocks and resets).
-     - own script xcheck (Icarus, four-state from X): identity table, AXI
+     - own script reset_xcheck (Icarus, four-state from X): identity table, AXI
        reset values and no unknown control output after the minimum reset
-     - open
+     - passed (reset_xcheck)
    * - R7
      - The divider flop's clock-to-output (60 to 120 ps at SS) and the cell
        after it exceed the 80 ps allowed at a crossing pair. Even on the
@@ -138,9 +138,9 @@ Findings
        column about 100 um wide. The capture pairs share one channel, the term
        builder sits between capture macros and banks, and the solver and AXI
        slave lie in the north-east (Floorplan).
-     - own script floorplan_check in CI (utilization per region after global
+     - own script check_floorplan in CI (utilization per region after global
        placement), first placed run (displacement, real-time path slack)
-     - open
+     - passed (run 2b, 49 to 59% per region)
    * - R10
      - The plan's count at two lanes, 56,500 before the tree and repair, is
        already above 52,000, so the sizing rule picks LANES 1 while the banks
@@ -150,7 +150,7 @@ Findings
        room for a third, and the first synthesis runs at LANES 1 and 2 before
        the choice (Correlation schedule, Sizes and margins).
      - first synthesis at LANES 1 and 2, cell counts recorded in ``runs/``
-     - open
+     - passed (run 1)
    * - R11
      - A threshold write during adaptation 1 made its own solve drop the warm
        start, although its snapshot matched the stored coefficients.
@@ -161,10 +161,10 @@ Findings
        for, and starts from the identity whenever the snapshot differs. This
        also covers s_axi_aresetn changing the thresholds without a write
        (Solver).
-     - bench run test=chain (a threshold write during adaptation 1,
+     - bench run test=extra (a threshold write during adaptation 1,
        IDENTITY_START low for it and high for adaptation 2), bench run
        test=reset_axi, model test test_threshold_change_restarts_from_identity
-     - open
+     - passed (bench)
    * - R12
      - A COEF read or a START write that meets rst_n waits on adaptation logic
        that is in reset. The master hangs, or the access is lost.
@@ -175,7 +175,7 @@ Findings
        requests meet).
      - bench run test=reset_core with COEF reads and START writes in flight,
        AXI protocol checks on the master side
-     - open
+     - passed (bench)
    * - R13
      - Thresholds and table loaded on one edge gave a sample in flight a
        region from one table and gains from the other. With old T1 = 1000,
@@ -185,9 +185,10 @@ Findings
      - high
      - Staggered load. The thresholds load at edge E and a, b, c24 and c25 at
        E + 1, with c24 and c25 selected with a and b (Region table load).
-     - bench run test=table_load (this case, the load at every position in
-       the stream, each output from one whole table)
-     - open
+     - bench runs test=workload and test=extra (every output across each
+       table load equals the old or the new table as a whole, switching
+       once); the worked example itself is not a case
+     - passed (bench)
    * - R14
      - Only the thresholds were snapshotted. s_axi_aresetn or a write during
        an adaptation changed lambda, the loop delay or the sweep count of the
@@ -195,10 +196,10 @@ Findings
      - medium
      - START snapshots the thresholds, LAMBDA, LOOP_DELAY and SWEEPS together
        (ABALONE-DPD interface, An adaptation).
-     - bench run test=chain (LAMBDA and SWEEPS visible in the result), bench
+     - bench run test=extra (LAMBDA and SWEEPS visible in the result), bench
        run test=reset_axi (reset and writes of all four in each phase, table
        equal to the model's for the snapshot)
-     - open
+     - passed (bench)
    * - R15
      - The unit phasor of s = 0 is undefined, and the CORDIC returns some
        angle. In silence c24 e u_0 put a constant on the DAC, and the term
@@ -206,10 +207,10 @@ Findings
      - medium
      - u = 0 when I = Q = 0, in the real-time path, the term builder and the
        model (Model, Magnitude and phasor).
-     - bench run test=chain (zero samples with an envelope and c24 set give
+     - bench run test=extra (zero samples with an envelope and c24 set give
        zero on the DAC), model tests test_zero_rule and
        test_zero_samples_with_supply_terms
-     - open
+     - passed (bench and model)
 
 Settled without a failing case
 ------------------------------
@@ -232,28 +233,28 @@ them as follows.
        and the next one starts from the identity if the reset thresholds
        differ from the stored set (ABALONE-DPD interface, Where requests meet).
      - bench run test=reset_axi
-     - open
+     - passed (bench)
    * - R17
      - feedback packing with odd D
      - A slot's word and half follow from its index alone (Capture). The
        capture macros have no write mask, so each writer fills both halves of
        a word at once, whatever the parity of D and the phase of c0.
-     - bench run test=capture (odd and even D, c0 on both clk_half phases),
-       model test test_packing_round_trip
-     - open
+     - bench runs test=workload (D = 5) and test=reset_axi (D = 3), model
+       test test_packing_round_trip
+     - passed for odd D (bench)
    * - R18
      - coefficient readback against the solver
      - A COEF read returns the last completed solution and waits at most 64
        clk_qtr cycles for a free ``u_coef`` cycle (ABALONE-DPD interface,
        Where requests meet).
-     - bench run test=coef_read (reads in every solver phase)
-     - open
+     - bench run test=extra (COEF reads during every solve)
+     - passed (bench)
    * - R19
      - range of the product shift
      - The shift of 11 is the smallest that cannot wrap, and a full block uses
        about half of each 32-bit field (Correlation, Sizes and margins).
      - model test test_full_scale_block_fits, bench run test=workload
-     - open
+     - passed (model, bench)
    * - R20
      - IR-drop estimate
      - The macros draw about 46 mA at 0.63 V, and the logic's share and the
@@ -264,8 +265,8 @@ them as follows.
      - SLVT share
      - At most 35% of placed cells, counted on the synthesized, placed and
        routed netlists (Sizes and margins).
-     - own script vt_share
-     - open
+     - own script check_floorplan (SLVT share)
+     - passed at placement (16.3%, run 2b)
 
 The bottom-up count of the real-time path has no row, because the
 specification does not settle it. The first synthesis at LANES 1 and 2 gives

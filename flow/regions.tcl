@@ -2,7 +2,6 @@
 
 source $::env(ABALONE_FLOW)/plan.tcl
 set plan [plan_geometry]
-set block [ord::get_db_block]
 
 # Members must stay inside their region. An exclusive region also keeps other
 # cells out, which the region tables and the receive stages need to keep their

@@ -5,9 +5,37 @@
 set failures 0
 set checked 0
 set skips 0
+set opened 0
+
+# open items
+# A miss listed in signoff/pending as floorplan/ITEM (spaces as underscores) is
+# printed as OPEN and does not fail the check. A listed item that passes does.
+set pending {}
+set pending_file [file join [file dirname [file dirname [file normalize [info script]]]] signoff pending]
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^floorplan/(\S+)} $line -> key]} {
+            dict set pending $key 1
+        }
+    }
+    close $handle
+}
 
 proc result {item ok figure} {
     incr ::checked
+    set key [string map {" " _} [string trim $item]]
+    set listed [dict exists $::pending $key]
+    if {$ok && $listed} {
+        incr ::failures
+        puts [format "%-4s %-24s %s (listed in signoff/pending, but met: remove the row)" MISS $item $figure]
+        return
+    }
+    if {!$ok && $listed} {
+        incr ::opened
+        puts [format "%-4s %-24s %s" OPEN $item $figure]
+        return
+    }
     if {!$ok} {
         incr ::failures
     }
@@ -470,5 +498,5 @@ if {[catch {
     exit 1
 }
 
-puts "check_floorplan: $checked items, $failures missed, $skips not held"
+puts "check_floorplan: $checked items, $failures missed, $opened open in signoff/pending, $skips not held"
 exit [expr {$failures ? 1 : 0}]

@@ -26,3 +26,42 @@ model = ["sim/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.v"]
+
+# ports that the specification's budgets leave out
+# half_phase goes to the same clk_core logic outside as the DAC samples.
+[[timing.port]]
+name = ["half_phase"]
+modes = ["func"]
+output_ns = [0.0, 0.490]
+
+# In functional mode each scan port has half of its chain's clock period.
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
+modes = ["func"]
+input_ns = [0.0, 0.4445]
+output_ns = [0.0, 0.4445]
+
+[[timing.port]]
+name = ["scan_in[3]", "scan_in[4]", "scan_out[3]", "scan_out[4]"]
+modes = ["func"]
+input_ns = [0.0, 0.889]
+output_ns = [0.0, 0.889]
+
+[[timing.port]]
+name = ["scan_in[5]", "scan_in[6]", "scan_out[5]", "scan_out[6]"]
+modes = ["func"]
+input_ns = [0.0, 1.778]
+output_ns = [0.0, 1.778]
+
+[[timing.port]]
+name = ["scan_in[7]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 0.508625]
+output_ns = [0.0, 0.508625]
+
+# In shift mode every port is timed against scan_clk with 4 ns of its 10 ns.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

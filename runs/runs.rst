@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is in ps at the slow corner (setup) and
+the fast corner (hold), for the worst clock. Records of the runs that decided
+something are beside this table.
+
+===== ========== ============ ========= ========== ========= ========== ========= ============ ======================
+run   stage      commit       WNS       TNS        hold WNS  overflow   DRC       area (um2)   record
+===== ========== ============ ========= ========== ========= ========== ========= ============ ======================
+1a    synthesis  e9aebc4+     \-        \-         \-        \-         \-        20,298       r01_first_synthesis
+1b    synthesis  e9aebc4+     \-        \-         \-        \-         \-        21,574       r01_first_synthesis
+2a    global pl. 5feb3c7      stopped   \-         \-        0.83       \-        \-           r02_first_placed
+2b    placement  5feb3c7      +6.4      0          -3.1      \-         \-        20,857       r02_first_placed
+===== ========== ============ ========= ========== ========= ========== ========= ============ ======================
+
+Run 1a is LANES 1 and run 1b LANES 2, on the RTL of the working tree after
+e9aebc4. Run 2a used placement regions and did not converge. Run 2b's area is
+the placed design area from the flow's report; routing has not been run, so
+there is no DRC count.

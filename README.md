@@ -10,7 +10,13 @@ new coefficients at clk_qtr and loads them as a region table. A 129-bit receive
 bus crosses the block on clk_rx. The block is one flat level, `abalone_dpd`,
 with nine SRAM macros and scan.
 
-LAYOUT_PICTURE
+![Placed cells by unit, run 2b](runs/r02_placed.png)
+
+Placed cells coloured by unit (run 2b): the real-time CORDIC (red) and datapath
+(orange) fill the west, the region tables (purple) sit between them and the
+capture macros, the correlation engine (blue) lies between the capture macros
+and the banks on the east edge, and the solver (green) and `u_coef` sit in the
+north-east.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, and the plan's review with its tests in
@@ -18,11 +24,36 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures come from the runs in `runs/` (run 2b is `runs/r02_first_placed.rst`,
+placed at LANES 1 on the RTL and flow of commit 5feb3c7) and from signoff's
+function checks at commit 5feb3c7. Slack after placement rests on ideal clocks
+and estimated wires, and the macros' views are typical only, so these timing
+figures are estimates.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| period, clk_core, SS | 889 ps | setup WNS +6.4 ps after placement, TNS 0 | run 2b, `scripts/clock_slack.tcl` |
+| clk_half and clk_qtr, SS | 1,778 and 3,556 ps | +8.2 and +634.9 ps | run 2b |
+| clk_rx, SS | 1,017.25 ps | +248.0 ps | run 2b |
+| hold, FF | 0 ps | -3.1 ps clk_half, -2.9 ps clk_qtr (35 endpoints, capture macro data pins); repaired after the clock tree, not yet built | run 2b |
+| latency | at most 22 clk_core cycles | 18, equal for the envelope | signoff bench, figure latency_cycles |
+| correlation throughput | corr_cycles_per_sample x mac_lanes / 2 at most 210 | 377 x 1 / 2 = 188.5 | signoff bench, figures corr_cycles_per_sample and mac_lanes |
+| cells | about 52,000 placed (estimate) | 129,258 synthesized, 124,469 placed at LANES 1 | runs 1 and 2b |
+| starting utilization | 53% | 50.6% by the floorplan check, 52.0% of the free core after placement | run 2b |
+| SLVT share | at most 35% of cells | 16.3% | run 2b, `scripts/check_floorplan.tcl` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | signoff mutants |
+| insertion delay, skew, crossing pairs | 350/420 ps, 80 ps, 40 ps aimed | not built yet | |
+| static IR drop | 2% per rail | not analysed yet | |
+| DRC, LVS, antenna | clean | not routed yet | |
 
 ## State
 
-STATE_TEXT
+The block is not signed off: `signoff run` has been run only with
+`--only lock,design,bench,mutants` and `--early` on the placed database. The
+RTL, the bench, the model and the constraints of both modes exist at full
+size, and the flow runs through placement with scan chains stitched. The clock
+trees, routing, GDS and the whole `signoff run` in both modes come next, and
+the RTL is not frozen. Each known miss stands in `signoff/pending`.
 
 ## Tools
 
@@ -60,4 +91,24 @@ read_slang, Verilator, Icarus Verilog and Python 3.
 
 ## Open items
 
-OPEN_LIST
+- Size. The block has 2.5 times the plan's 52,000 cells. The real-time
+  datapath alone is about 49,000 cells for its 36 multipliers, and the term
+  builder and the solver about 12,000 each. LANES is 1, the count nearest the
+  estimate; the RTL has not yet been reworked for area.
+- Placement regions. With regions for the real-time column and the tables,
+  global placement did not converge (run 2a), so they are off
+  (`FLOW_REGIONS = 0`) and the floorplan check does not hold the members to
+  their boxes.
+- Starting utilization is 50.6% against 53%; the outline is sized by ORFS from
+  a design area that differs from the check's.
+- The correlation budget is measured at LANES 1 only: the bench cannot set
+  the parameter, so LANES 2 and 3 rest on the engine's own unit test.
+- The bench's runs take 25 to 40 s together, depending on the machine's load,
+  against an aim of 40 s.
+- The scan-shift flush of the chains, the divider-phase simulation on the
+  netlist, the clock-tree report and the slack table between the three related
+  clocks are not written yet.
+- Gate-level simulation, coverage, equivalence and crossings have not been
+  run.
+- CI runs the flow through detailed placement, which takes longer than the
+  20 minutes aimed at.
