@@ -30,8 +30,11 @@ mutants:
 early: place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# what CI runs on every landing
-ci: model-test xcheck mutants check_floorplan early
+# what CI runs on every landing; the mutants run beside the flow
+ci:
+	$(MAKE) model-test xcheck
+	$(MAKE) -j2 mutants check_floorplan
+	$(MAKE) early
 
 # slack for each clock, corner and check on the placed database
 clock_slack: place
