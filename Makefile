@@ -30,11 +30,9 @@ mutants:
 early: place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# what CI runs on every landing; the mutants run beside the flow
-ci:
-	$(MAKE) model-test xcheck
-	$(MAKE) -j2 mutants check_floorplan
-	$(MAKE) early
+# what CI runs on every landing, one step after another, since ORFS's own
+# stage targets must not run in parallel
+ci: model-test xcheck mutants check_floorplan early
 
 # slack for each clock, corner and check on the placed database
 clock_slack: place
