@@ -10,10 +10,8 @@ slow and fast corners loaded. Flow variant ``lanes1``, flow files as committed
 in 5feb3c7, RTL of 5feb3c7. Clocks are ideal; parasitics are the placement
 estimate.
 
-.. image:: r02_placed.png
-
-The picture (``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``)
-colours the placed cells by unit: CORDIC red, datapath orange, region tables
+The picture of run 3 (``r03_placed.png``) (``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``)
+colours the placed cells by unit in the same way: CORDIC red, datapath orange, region tables
 purple, region unit yellow, capture teal, correlation blue, solver green, AXI
 slave light green, receive pipe grey, macros dark.
 

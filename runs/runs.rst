@@ -12,9 +12,11 @@ run   stage      commit       WNS       TNS        hold WNS  overflow   DRC     
 1b    synthesis  e9aebc4+     \-        \-         \-        \-         \-        21,574       r01_first_synthesis
 2a    global pl. 5feb3c7      stopped   \-         \-        0.83       \-        \-           r02_first_placed
 2b    placement  5feb3c7      +6.4      0          -3.1      \-         \-        20,857       r02_first_placed
+3     placement  ddcc3c0      -18.4     -55.5      -7.0      \-         \-        \-           r03_reference_placed
 ===== ========== ============ ========= ========== ========= ========== ========= ============ ======================
 
 Run 1a is LANES 1 and run 1b LANES 2, on the RTL of the working tree after
 e9aebc4. Run 2a used placement regions and did not converge. Run 2b's area is
-the placed design area from the flow's report; routing has not been run, so
+the placed design area from the flow's report. Run 3 is the CI sequence from
+a clean checkout; routing has not been run, so
 there is no DRC count.

@@ -10,9 +10,9 @@ new coefficients at clk_qtr and loads them as a region table. A 129-bit receive
 bus crosses the block on clk_rx. The block is one flat level, `abalone_dpd`,
 with nine SRAM macros and scan.
 
-![Placed cells by unit, run 2b](runs/r02_placed.png)
+![Placed cells by unit, run 3](runs/r03_placed.png)
 
-Placed cells coloured by unit (run 2b): the real-time CORDIC (red) and datapath
+Placed cells coloured by unit (run 3): the real-time CORDIC (red) and datapath
 (orange) fill the west, the region tables (purple) sit between them and the
 capture macros, the correlation engine (blue) lies between the capture macros
 and the banks on the east edge, and the solver (green) and `u_coef` sit in the
@@ -24,23 +24,24 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 ## Targets and results
 
-Figures come from the runs in `runs/` (run 2b is `runs/r02_first_placed.rst`,
-placed at LANES 1 on the RTL and flow of commit 5feb3c7) and from signoff's
-function checks at commit 5feb3c7. Slack after placement rests on ideal clocks
-and estimated wires, and the macros' views are typical only, so these timing
-figures are estimates.
+Figures come from the runs in `runs/`. Run 3 (`runs/r03_reference_placed.rst`)
+is the CI sequence from a clean checkout of commit ddcc3c0, placed at LANES 1.
+The function figures come from `signoff run --only lock,design,bench,mutants`
+in that same run. Slack after placement rests on ideal clocks and estimated
+wires, and the macros' views are typical only, so the timing figures are
+estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| period, clk_core, SS | 889 ps | setup WNS +6.4 ps after placement, TNS 0 | run 2b, `scripts/clock_slack.tcl` |
-| clk_half and clk_qtr, SS | 1,778 and 3,556 ps | +8.2 and +634.9 ps | run 2b |
-| clk_rx, SS | 1,017.25 ps | +248.0 ps | run 2b |
-| hold, FF | 0 ps | -3.1 ps clk_half, -2.9 ps clk_qtr (35 endpoints, capture macro data pins); repaired after the clock tree, not yet built | run 2b |
+| period, clk_core, SS | 889 ps | setup WNS -9.8 ps after placement (8 endpoints), aim -45 ps | run 3, `scripts/clock_slack.tcl` |
+| clk_half and clk_qtr, SS | 1,778 and 3,556 ps | -18.4 ps (2 endpoints) and +577.5 ps | run 3 |
+| clk_rx, SS | 1,017.25 ps | +118.1 ps | run 3 |
+| hold, SS and FF | 0 ps | SS all met; FF -6.2 ps clk_half, -7.0 ps clk_qtr (42 endpoints), for repair after the clock tree | run 3 |
 | latency | at most 22 clk_core cycles | 18, equal for the envelope | signoff bench, figure latency_cycles |
-| correlation throughput | corr_cycles_per_sample x mac_lanes / 2 at most 210 | 377 x 1 / 2 = 188.5 | signoff bench, figures corr_cycles_per_sample and mac_lanes |
-| cells | about 52,000 placed (estimate) | 129,258 synthesized, 124,469 placed at LANES 1 | runs 1 and 2b |
-| starting utilization | 53% | 50.6% by the floorplan check, 52.0% of the free core after placement | run 2b |
-| SLVT share | at most 35% of cells | 16.3% | run 2b, `scripts/check_floorplan.tcl` |
+| correlation throughput | corr_cycles_per_sample x mac_lanes / 2 at most 210 | 377 x 1 / 2 = 188.5 | signoff bench |
+| cells | about 52,000 placed (estimate) | 129,258 synthesized, 132,105 placed, at LANES 1 | runs 1 and 3 |
+| starting utilization | 53% | 53.0%; 53.8% of the free core after placement | run 3, `scripts/check_floorplan.tcl` |
+| SLVT share | at most 35% of cells | 16.1% | run 3 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | signoff mutants |
 | insertion delay, skew, crossing pairs | 350/420 ps, 80 ps, 40 ps aimed | not built yet | |
 | static IR drop | 2% per rail | not analysed yet | |
@@ -53,7 +54,8 @@ The block is not signed off: `signoff run` has been run only with
 RTL, the bench, the model and the constraints of both modes exist at full
 size, and the flow runs through placement with scan chains stitched. The clock
 trees, routing, GDS and the whole `signoff run` in both modes come next, and
-the RTL is not frozen. Each known miss stands in `signoff/pending`.
+the RTL is not frozen. No whole run has been made yet, so `signoff/pending`
+holds no rows; the open list below names what is known to be missing.
 
 ## Tools
 
@@ -86,7 +88,7 @@ read_slang, Verilator, Icarus Verilog and Python 3.
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | the ORFS configuration and the Tcl flow library |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `runs/` | the table of runs and the records of the runs that decided something |
 
 ## Open items
@@ -99,12 +101,12 @@ read_slang, Verilator, Icarus Verilog and Python 3.
   global placement did not converge (run 2a), so they are off
   (`FLOW_REGIONS = 0`) and the floorplan check does not hold the members to
   their boxes.
-- Starting utilization is 50.6% against 53%; the outline is sized by ORFS from
-  a design area that differs from the check's.
 - The correlation budget is measured at LANES 1 only: the bench cannot set
   the parameter, so LANES 2 and 3 rest on the engine's own unit test.
 - The bench's runs take 25 to 40 s together, depending on the machine's load,
   against an aim of 40 s.
+- Hold at FF after placement misses by up to 7 ps on 42 endpoints, and setup
+  at SS by up to 18.4 ps on 10; both wait for the clock tree and its repair.
 - The scan-shift flush of the chains, the divider-phase simulation on the
   netlist, the clock-tree report and the slack table between the three related
   clocks are not written yet.
