@@ -85,6 +85,9 @@ foreach entry $::abalone_detached {
 # just chosen (macro_clocks.tcl). Run 6 had none: 400 ps of slew at u_bank1's
 # rclk after the tree.
 source $::env(ABALONE_FLOW)/macro_clocks.tcl
+# The reconnections above bypass the estimator, and insert_buffer stops with
+# EST-0104 until the parasitics are estimated again.
+estimate_parasitics -placement
 buffer_macro_clocks post_cts
 
 # arrivals at the slow corner
