@@ -44,7 +44,8 @@ CTS_INPUTS = cat $(FLOW_STAMPS)/place $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/po
     $(FLOW_DIR)/shift_hold.tcl $(PROJECT_DIR)/constraints/abalone_dpd.shift.sdc; \
     sed -n '/^\# clock tree$$/,/^\# routing$$/p' $(CONFIG)
 PADS_INPUTS = cat $(FLOW_STAMPS)/cts $(FLOW_DIR)/crossing_pads.tcl $(FLOW_DIR)/shift_hold.tcl \
-    $(PROJECT_DIR)/constraints/abalone_dpd.shift.sdc
+    $(FLOW_DIR)/shift_hold_corner.tcl $(PROJECT_DIR)/constraints/abalone_dpd.shift.sdc; \
+    sed -n '/^pads:/,/^route:/p' $(FLOW_DIR)/flow.mk
 ROUTE_INPUTS = cat $(FLOW_STAMPS)/pads $(wildcard $(FLOW_DIR)/route_*.tcl); \
     sed -n '/^\# routing$$/,/^\# finishing$$/p' $(CONFIG)
 ECO_INPUTS = cat $(FLOW_STAMPS)/route $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_vt.tcl $(FLOW_DIR)/eco_vt_guard.tcl \
@@ -98,18 +99,22 @@ CTS_COMMANDS = rm -f $(FLOW_RESULTS)/4_2_shift_hold.odb && $(ORFS) do-4_1_cts &&
     test -f $(FLOW_RESULTS)/4_2_shift_hold.odb
 
 # The crossing pads go in after both hold repairs. Shift-mode hold is repaired
-# once more after them, bare ports get their buffers, and the flow's routing
-# stage reads the result as its 4_cts.odb.
+# once more after them, bare ports get their buffers, then again with the slow
+# corner alone, and the flow's routing stage reads the result as its 4_cts.odb.
 pads: cts
 	$(call run_stage,pads,$(PADS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,$(PADS_COMMANDS))
 
-PADS_COMMANDS = rm -f $(FLOW_RESULTS)/4_3_crossing_pads.odb $(FLOW_RESULTS)/4_4_shift_hold.odb && \
+PADS_COMMANDS = rm -f $(FLOW_RESULTS)/4_3_crossing_pads.odb $(FLOW_RESULTS)/4_4_shift_hold.odb \
+    $(FLOW_RESULTS)/4_5_shift_hold_slow.odb && \
     ($(FLOW_TCL) $(FLOW_DIR)/crossing_pads.tcl) 2>&1 | tee $(FLOW_LOGS)/4_3_crossing_pads.log && \
     test -f $(FLOW_RESULTS)/4_3_crossing_pads.odb && \
     (export ABALONE_HOLD_IN=4_3_crossing_pads.odb ABALONE_HOLD_OUT=4_4_shift_hold.odb ABALONE_PORT_BUFFERS=1; \
      $(FLOW_TCL) $(FLOW_DIR)/shift_hold.tcl) 2>&1 | tee $(FLOW_LOGS)/4_4_shift_hold.log && \
     test -f $(FLOW_RESULTS)/4_4_shift_hold.odb && \
-    cp $(FLOW_RESULTS)/4_4_shift_hold.odb $(FLOW_RESULTS)/4_cts.odb
+    (export ABALONE_HOLD_IN=4_4_shift_hold.odb ABALONE_HOLD_OUT=4_5_shift_hold_slow.odb ABALONE_HOLD_CORNER=slow; \
+     $(FLOW_TCL) $(FLOW_DIR)/shift_hold_corner.tcl) 2>&1 | tee $(FLOW_LOGS)/4_5_shift_hold_slow.log && \
+    test -f $(FLOW_RESULTS)/4_5_shift_hold_slow.odb && \
+    cp $(FLOW_RESULTS)/4_5_shift_hold_slow.odb $(FLOW_RESULTS)/4_cts.odb
 
 route: pads
 	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(ORFS) do-route)
