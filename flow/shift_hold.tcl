@@ -39,11 +39,12 @@ if {[info exists ::env(ABALONE_PORT_BUFFERS)]} {
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         if {$name in {clk_core clk_rx scan_clk}} continue
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
         set direction [$bterm getIoType]
         if {$direction ni {INPUT OUTPUT}} {
             error "shift_hold: port $name is $direction, which the port buffers don't handle"
         }
-        set net [$bterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         # An input port's loads, or an output port's driver, must all be buffers.
         set bare 0
