@@ -4,6 +4,15 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# registers kept apart
+# Registers with equal next states stay separate, so that every RTL register has
+# a partner of its own name for sign-off's RTL comparison. Merged, the sign bit of
+# sample_stage0 went into fold_stage0 and the duplicated sign bits of the term
+# registers into their neighbours, and 228 registers behind them compared as
+# different. Keeping them costs 76 flops. Constant registers still go.
+yosys proc
+setattr -set keep 1 t:*dff*
+
 # hierarchy
 # Every unit keeps its module, so that cells carry the unit's instance name into
 # the floorplan and the region sizes can be read from the netlist.
