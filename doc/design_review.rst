@@ -120,7 +120,10 @@ Findings
        and only launching pairs are padded. After routing (run 6, clock
        report at SS in func) core to half pairs are within 56.6 ps, but half
        to core reach 89.2 ps, core to qtr 99.7 and qtr to core 160.7 (1,897 of
-       1,898 pairs over 80)
+       1,898 pairs over 80). After the tree in run 7 (estimated wires) the
+       divider flops see the clk_core root at 34.7 ps, and the means are
+       316.4, 409.6 and 439.1 ps for clk_core, clk_half and clk_qtr: the
+       divided trees are as deep as clk_core's
    * - R8
      - In shift mode the half and qtr muxes took scan_clk with no divider
        delay, and the offset between the trees reversed. The shadow to active

@@ -55,24 +55,32 @@ floorplan, placement with scan stitched by location, clock trees with our own
 root, balance and crossing-pad stages, hold repair in both modes before and
 after the pads, routing, an ECO stage and fill. The RTL is frozen (below).
 
-Run 6 is the first whole `signoff run` in both modes (func and shift), on the
-final database of the stages of commit fada3de with the ECO stage left
-empty. What it found open stands in `signoff/pending`, a row for each miss
-with its figure, and in the record of run 6. In short: setup in func at SS
-misses by 44.1 ps on the real-time datapath; rx_out misses hold in shift at
-SS by 4.0 ps; slew is over its limit on the scan_clk and test_mode wires to
-the clk_rx mux; 288 supply pins of cells that the clock-tree stages added are
-on no net; port buffers on the two tied AXI4-Lite response bits made loops
-and fighting drivers in the final netlist, which also fails equivalence on
-those two outputs; clock slew at TT is over 60 ps on the leaf that the bank
-macros share; the check of the final netlist against the RTL finds 3 outputs
-and 228 registers' next states that differ, not yet analysed; IR drop could
-not be measured for the unconnected supply pins. Lock, design, bench,
-coverage, size, placement, macros, LVS, corners, power, constrained,
-exceptions, SDC and crossings pass. DRC, routing, gatesim, mutants, goals and
-the record had not finished when this landed, so the run is not yet whole. The flow has been mended for
-the supply pins, the tied ports, the long wires, the macro clock slew and the
-setup (the SLVT-swap ECO) since, but not run again.
+Run 6 was the first whole `signoff run` in both modes (func and shift), on
+the final database of the stages of commit fada3de; its record lists what it
+found. Run 7 takes the same placed database through the mended tree, pad,
+routing and ECO stages (commits 86de11c to 07b1aa0, record in `runs/`). Its
+clock trees, pads and global route are done (overflow 0, setup -11.5 ps at
+global route before the ECO), and its detailed route was still running when
+this landed, so the figures below are still run 6's. What run 6 left open
+stands in `signoff/pending`, a row for each miss with its figure: setup in
+func at SS, rx_out hold in shift at SS, slew on the scan_clk and test_mode
+wires to the clk_rx mux, supply pins of late cells on no net, loops from
+port buffers on two tied outputs, clock slew at the bank macros, IR drop,
+the RTL comparison, and the checks that had not finished (DRC, gatesim, the
+record). Run 7 carries a mend for each but the RTL comparison, which needs
+the new synthesis.
+
+The check of the final netlist against the RTL (signoff rtl) failed in
+run 6 on 228 registers and 3 outputs. Synthesis had merged registers with
+equal next states, such as the sign bit of the CORDIC's input register with
+its fold flag and the duplicated sign bits of the term registers, and 76 RTL
+registers were left without a partner; the registers behind them then
+compared as different. Synthesis keeps such registers apart since commit
+cea4b27, for 162 more flops and 0.8% more area. On a scratch variant placed
+from that synthesis, signoff's rtl check passes (7 of 7 items, 221 of 36,278
+points on random cycles), as do equivalence, the floorplan check and the
+early run. Run 7 predates the change, so its netlist still fails rtl, and
+the next run starts from synthesis.
 
 RTL freeze: the RTL (`rtl/`) is frozen at commit 5feb3c7, unchanged since.
 Coverage reached 99.3% of lines and 98.8% of branches on it. A later change
@@ -121,10 +129,14 @@ at 8 threads; a run is repeatable only at the same count.
   datapath alone is about 49,000 cells for its 36 multipliers, and the term
   builder and the solver about 12,000 each. LANES is 1, the count nearest the
   estimate. The RTL was frozen without an area rework.
-- Divided trees. clk_half and clk_qtr end 100 and 130 ps after clk_core
-  (run 4c), where the plan has them end at its latency, and clk_qtr's mean
-  is 31 ps over its 420 ps ceiling. Their own depth equals clk_core's; building
-  them shallower needs a tree build of their own.
+- Divided trees. The divider flops sit on the clk_core root ahead of its
+  tree (34.7 ps at SS), but clk_half and clk_qtr then get trees as deep as
+  clk_core's, so their means end 93 and 123 ps after clk_core's (316.4,
+  409.6 and 439.1 ps at SS after the tree in run 7, estimated wires), and
+  clk_qtr's mean is 19 ps over its 420 ps ceiling. Meeting the 80 ps pair
+  target and the ceilings together needs divided trees about 90 ps
+  shallower than clk_core's, or a faster clk_core tree with a delay at its
+  root; neither has been built.
 - Crossing pairs. The pads cover only clk_core registers that launch into a
   divided clock. The registers that capture from one, the active table above
   all, keep the whole gap, since a pad there would cut the real-time path's
@@ -139,10 +151,9 @@ at 8 threads; a run is repeatable only at the same count.
   repair with new wires, routed again) has not finished in a test: its
   detailed route needs about 37 GB alone and ran out of room beside other
   work. The ECO stage runs only the SLVT swaps until it has.
-- The flow changes made after run 6 (supply rules in every stage, macro
-  clock buffers in the tree step, port buffers kept and tied ports left
-  alone, repeaters on the long scan_clk and test_mode wires, supplies tied
-  in the ECO) have not been run.
+- The next run starts from synthesis (equal registers kept apart), which
+  at 8 threads takes about 6.3 hours to GDS, 3.7 of them in detailed
+  routing, and a whole `signoff run` about an hour more.
 - Placement regions. With regions for the real-time column and the tables,
   global placement did not converge (run 2a), so they are off
   (`FLOW_REGIONS = 0`) and the floorplan check does not hold the members to
