@@ -108,6 +108,8 @@ export ABALONE_SHIFT_SDC      = $(PROJECT_DIR)/constraints/abalone_dpd.shift.sdc
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_grt.tcl
+
+# detailed routing
 # The detailed router stops after 20 passes. Runs 6 and 7 were down to 2 and 4
 # violations by their 10th and 12th passes and never cleared them. Run 6 spent
 # 10 minutes on the 49 passes after that, while run 7's took 1.5 to 9 minutes

@@ -46,8 +46,10 @@ CTS_INPUTS = cat $(FLOW_STAMPS)/place $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/po
 PADS_INPUTS = cat $(FLOW_STAMPS)/cts $(FLOW_DIR)/crossing_pads.tcl $(FLOW_DIR)/shift_hold.tcl \
     $(FLOW_DIR)/shift_hold_corner.tcl $(PROJECT_DIR)/constraints/abalone_dpd.shift.sdc; \
     sed -n '/^pads:/,/^route:/p' $(FLOW_DIR)/flow.mk
-ROUTE_INPUTS = cat $(FLOW_STAMPS)/pads $(wildcard $(FLOW_DIR)/route_*.tcl); \
-    sed -n '/^\# routing$$/,/^\# finishing$$/p' $(CONFIG)
+GRT_INPUTS = cat $(FLOW_STAMPS)/pads $(wildcard $(FLOW_DIR)/route_*.tcl); \
+    sed -n '/^\# routing$$/,/^\# detailed routing$$/p' $(CONFIG)
+ROUTE_INPUTS = cat $(FLOW_STAMPS)/grt; \
+    sed -n '/^\# detailed routing$$/,/^\# finishing$$/p' $(CONFIG)
 ECO_INPUTS = cat $(FLOW_STAMPS)/route $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_vt.tcl $(FLOW_DIR)/eco_vt_guard.tcl \
     $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/supplies.tcl $(FLOW_DIR)/macro_clocks.tcl; \
     echo 'ECO_STEPS=$(ECO_STEPS)'
@@ -73,7 +75,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts pads route eco final check_floorplan
+.PHONY: synth floorplan place cts pads grt route eco final check_floorplan
 
 # our own scripts in a stage run in the flow's environment
 FLOW_TCL = $(ORFS) vars > /dev/null && cd $(FLOW_HOME) && . $(FLOW_OBJECTS)/vars.sh && \
@@ -116,8 +118,15 @@ PADS_COMMANDS = rm -f $(FLOW_RESULTS)/4_3_crossing_pads.odb $(FLOW_RESULTS)/4_4_
     test -f $(FLOW_RESULTS)/4_5_shift_hold_slow.odb && \
     cp $(FLOW_RESULTS)/4_5_shift_hold_slow.odb $(FLOW_RESULTS)/4_cts.odb
 
-route: pads
-	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(ORFS) do-route)
+# Global route with its repair, then detailed route and fill. Each has a stamp,
+# since detailed routing takes hours and a stop there need not cost the rest.
+grt: pads
+	$(call run_stage,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,$(ORFS) do-grt)
+
+route: grt
+	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(ROUTE_COMMANDS))
+
+ROUTE_COMMANDS = $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The ECO repairs the routed database against extracted parasitics and routes
 # what it touched. It starts from the router's 5_3_fillcell.odb each time and

@@ -99,7 +99,7 @@ read_slang, Verilator, Icarus Verilog and Python 3.
 |---|---|
 | `make ci` | the test command: model self-checks, four-state reset check, coverage, `signoff run --only lock,design,bench,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
 | `make signoff` | every result from the RTL to GDS, then the whole `signoff run` and our own checks, each of which runs even when one before it fails |
-| `make synth` ... `make final` | flow stages (`synth`, `floorplan`, `place`, `cts`, `pads`, `route`, `eco`, `final`); each reruns only when its inputs' content changes |
+| `make synth` ... `make final` | flow stages (`synth`, `floorplan`, `place`, `cts`, `pads`, `grt`, `route`, `eco`, `final`); each reruns only when its inputs' content changes |
 | `make bench`, `make coverage`, `make mutants` | the bench, its line and branch coverage, and signoff's mutants |
 | `make gatesim` | scan flush and divider phases on the final netlist, divider phases on the RTL |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
@@ -144,8 +144,11 @@ at 8 threads; a run is repeatable only at the same count.
 - Detailed routing took 3 h 40 min at 8 threads and 42.9 GB in run 6, near
   the machine's 47 GB, and its first pass left 44,786 violations; the same 2
   M4 spacing violations at the pins cap_rdata[64] and cap_rdata[192] of two
-  capture macros remain after it in runs 5 and 6. M2 and M3 carry two thirds
-  of the wire while M5 to M7 stay under 11% used: global-route layer
+  capture macros remain after it in runs 5 and 6. Run 7's router was down
+  to 4 violations by its 12th pass and then spent 1.5 to 9 minutes on each
+  further pass without clearing them, so it had not finished when the
+  session ended; the router now stops after 20 passes. M2 and M3 carry two
+  thirds of the wire while M5 to M7 stay under 11% used: global-route layer
   adjustments that lift wire off M2 and M3 have not been tried.
 - The routing ECO (`flow/eco.tcl`: macro clock buffers, slew, setup and hold
   repair with new wires, routed again) has not finished in a test: its
