@@ -1,5 +1,5 @@
-Run 7: the flow's mends of run 6, routed again and signed off
-=============================================================
+Run 7: the flow's mends of run 6, stopped in detailed routing
+============================================================
 
 Run 7 takes run 3's placed database (synthesis, floorplan and placement
 unchanged) through the clock-tree, pad, routing, ECO and final stages again,
@@ -52,10 +52,32 @@ global route            overflow 0 on every layer (M2 47.9%, M3 44.4%, M4 20.1%,
                         -11.5 ps on 22 endpoints after 2,504 s, 346 hold
                         buffers.
 detailed route          44,192 violations after the first pass, then 8,317,
-                        6,643, 747, 331, 150, 77, 70, 70, 27, 5, 22, 4: still
-                        running at 3 h 45 min when this was written, 8 threads,
-                        up to 40 GB
+                        6,643, 747, 331, 150, 77, 70, 70, 27, 5, 22 and 4 from
+                        the 12th pass on. Stopped in the 18th pass, after
+                        4 h 10 min at 8 threads and up to 41.6 GB.
 ======================= ============================================================
 
-The ECO, fill and GDS stages and the whole ``signoff run`` follow the
-detailed route; their figures go here when they have run.
+From its 12th pass the router held 4 violations and took 1.5 to 9 minutes a
+pass, at the stock limit of 64 passes, so it could not end in the time
+left and was stopped. The report of its 15th pass names
+them: the two M4 spacing violations at the pins cap_rdata[64] and
+cap_rdata[192] of the capture macros u_cap_ref0 and u_cap_fb0 that runs 5
+and 6 also left, and an M4 spacing and a V4 cut spacing violation on the
+clock net clknet_0_u_table/shadow_entry[18].b_clk at (119.8, 90.0) um. The
+ECO, fill, GDS and sign-off did not run, so run 7 gives no sign-off figure
+and the pending rows stand as run 6 left them.
+
+What run 7 did show:
+
+- The tree step's supply hookup skipped 22 don't-touch cells, found in its
+  log. The hookup now releases them and checks every supply pin (0e82ce7),
+  and the later stages of run 7 ran with it.
+- With the slow corner alone, the shift SDC's outputs read +35.1 ps at
+  rx_out[49] on the pads database, where run 6 missed by 4.0 ps after
+  routing: the estimate places the budget's reference register near 503 ps
+  and sign-off near 536 ps. The new pass asks the outputs for 40 ps more.
+- Global route and its repair gave the same picture as run 6: overflow 0,
+  setup -11.5 ps at the flow's 20 ps margin on 22 endpoints.
+
+The flow now stops the detailed router after 20 passes (574664d), and global
+route has a stage and a stamp of its own (66e0286).

@@ -18,7 +18,7 @@ run   stage      commit       WNS       TNS        hold WNS  overflow   DRC     
 4c    clock tree b9824ba      +9.5      0          repaired  \-         \-        \-           r04_clock_trees
 5     routing    b9824ba      -29.9     -234       -16.5     0          2 left    \-           r05_first_routed
 6     sign-off   fada3de      -44.1     -393.9     -4.0      0          2 left    \-           r06_signoff_pass
-7     routing    07b1aa0      -11.5     \-         \-        0          running   \-           r07_second_signoff
+7     routing    07b1aa0      -11.5     \-         \-        0          stopped   \-           r07_second_signoff
 ===== ========== ============ ========= ========== ========= ========== ========= ============ ======================
 
 Run 1a is LANES 1 and run 1b LANES 2, on the RTL of the working tree after
@@ -34,5 +34,6 @@ Run 6's slack is the whole ``signoff run``'s on the final database (setup in
 func at SS; the hold figure is rx_out in shift at SS), with the ECO stage
 empty; its DRC count is the detailed router's own.
 
-Run 7's slack is the flow's at global route (setup margin 20 ps), and its
-detailed route was still running when the row was written.
+Run 7's slack is the flow's at global route (setup margin 20 ps). Its
+detailed route was stopped in its 18th pass with 4 violations left, so it
+has no sign-off figures.

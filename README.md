@@ -57,18 +57,20 @@ after the pads, routing, an ECO stage and fill. The RTL is frozen (below).
 
 Run 6 was the first whole `signoff run` in both modes (func and shift), on
 the final database of the stages of commit fada3de; its record lists what it
-found. Run 7 takes the same placed database through the mended tree, pad,
-routing and ECO stages (commits 86de11c to 07b1aa0, record in `runs/`). Its
-clock trees, pads and global route are done (overflow 0, setup -11.5 ps at
-global route before the ECO), and its detailed route was still running when
-this landed, so the figures below are still run 6's. What run 6 left open
-stands in `signoff/pending`, a row for each miss with its figure: setup in
-func at SS, rx_out hold in shift at SS, slew on the scan_clk and test_mode
-wires to the clk_rx mux, supply pins of late cells on no net, loops from
-port buffers on two tied outputs, clock slew at the bank macros, IR drop,
-the RTL comparison, and the checks that had not finished (DRC, gatesim, the
-record). Run 7 carries a mend for each but the RTL comparison, which needs
-the new synthesis.
+found, and the figures above are its. Run 7 took the same placed database
+through the mended tree, pad and routing stages (commits 86de11c to 07b1aa0,
+record in `runs/`). Its global route had no overflow and -11.5 ps of setup
+at the flow's margin, but its detailed route held 4 violations from its 12th
+pass on and, at 1.5 to 9 minutes a pass, could not reach the stock limit of
+64 passes in the time left, so it was stopped in its 18th pass without an
+ECO, GDS or sign-off. What run 6 left open stands in `signoff/pending`, a
+row for each miss with its figure: setup in func at SS, rx_out hold in shift
+at SS, slew on the scan_clk and test_mode wires to the clk_rx mux, supply
+pins of late cells on no net, loops from port buffers on two tied outputs,
+clock slew at the bank macros, IR drop, the RTL comparison, and the checks
+that had not finished (DRC, gatesim, the record). The flow carries a mend
+for each but setup, which the SLVT-swap ECO took to -20.1 ps on run 6's
+database, and none of the mends has been through a sign-off run yet.
 
 The check of the final netlist against the RTL (signoff rtl) failed in
 run 6 on 228 registers and 3 outputs. Synthesis had merged registers with
@@ -144,12 +146,12 @@ at 8 threads; a run is repeatable only at the same count.
 - Detailed routing took 3 h 40 min at 8 threads and 42.9 GB in run 6, near
   the machine's 47 GB, and its first pass left 44,786 violations; the same 2
   M4 spacing violations at the pins cap_rdata[64] and cap_rdata[192] of two
-  capture macros remain after it in runs 5 and 6. Run 7's router was down
-  to 4 violations by its 12th pass and then spent 1.5 to 9 minutes on each
-  further pass without clearing them, so it had not finished when the
-  session ended; the router now stops after 20 passes. M2 and M3 carry two
-  thirds of the wire while M5 to M7 stay under 11% used: global-route layer
-  adjustments that lift wire off M2 and M3 have not been tried.
+  capture macros remain after it in runs 5 and 6. Run 7's router was down to
+  4 violations by its 12th pass and then spent 1.5 to 9 minutes on each
+  further pass without clearing them, with the stock limit of 64 ahead, and was
+  stopped in its 18th; the router now stops after 20 passes. M2 and M3 carry
+  two thirds of the wire while M5 to M7 stay under 11% used: global-route
+  layer adjustments that lift wire off M2 and M3 have not been tried.
 - The routing ECO (`flow/eco.tcl`: macro clock buffers, slew, setup and hold
   repair with new wires, routed again) has not finished in a test: its
   detailed route needs about 37 GB alone and ran out of room beside other
