@@ -49,7 +49,8 @@ PADS_INPUTS = cat $(FLOW_STAMPS)/cts $(FLOW_DIR)/crossing_pads.tcl $(FLOW_DIR)/s
 GRT_INPUTS = cat $(FLOW_STAMPS)/pads $(wildcard $(FLOW_DIR)/route_*.tcl); \
     sed -n '/^\# routing$$/,/^\# detailed routing$$/p' $(CONFIG)
 ROUTE_INPUTS = cat $(FLOW_STAMPS)/grt; \
-    sed -n '/^\# detailed routing$$/,/^\# finishing$$/p' $(CONFIG)
+    sed -n '/^\# detailed routing$$/,/^\# finishing$$/p' $(CONFIG); \
+    echo 'ROUTE_THREADS=$(ROUTE_THREADS)'
 ECO_INPUTS = cat $(FLOW_STAMPS)/route $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_vt.tcl $(FLOW_DIR)/eco_vt_guard.tcl \
     $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/supplies.tcl $(FLOW_DIR)/macro_clocks.tcl; \
     echo 'ECO_STEPS=$(ECO_STEPS)'
@@ -126,7 +127,14 @@ grt: pads
 route: grt
 	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(ROUTE_COMMANDS))
 
-ROUTE_COMMANDS = $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The detailed router runs at more threads than the other stages. Its memory
+# follows the routing done, not the thread count: the first pass on run 7's
+# global route peaked at 37.9 GB in 25 minutes at 8 threads and 39.3 GB in 15
+# at 14, with the same 44,192 violations. The later passes reached 41.9 GB at
+# 8, so nothing else of size may run beside it.
+ROUTE_THREADS ?= 12
+ROUTE_COMMANDS = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(ROUTE_THREADS),$(ORFS)) \
+    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The ECO repairs the routed database against extracted parasitics and routes
 # what it touched. It starts from the router's 5_3_fillcell.odb each time and

@@ -19,6 +19,7 @@ run   stage      commit       WNS       TNS        hold WNS  overflow   DRC     
 5     routing    b9824ba      -29.9     -234       -16.5     0          2 left    \-           r05_first_routed
 6     sign-off   fada3de      -44.1     -393.9     -4.0      0          2 left    \-           r06_signoff_pass
 7     routing    07b1aa0      -11.5     \-         \-        0          stopped   \-           r07_second_signoff
+8     global rt. 66e0286      -12.7     \-         \-        0          \-         \-           \-
 ===== ========== ============ ========= ========== ========= ========== ========= ============ ======================
 
 Run 1a is LANES 1 and run 1b LANES 2, on the RTL of the working tree after
@@ -37,3 +38,11 @@ empty; its DRC count is the detailed router's own.
 Run 7's slack is the flow's at global route (setup margin 20 ps). Its
 detailed route was stopped in its 18th pass with 4 violations left, so it
 has no sign-off figures.
+
+Run 8 is the first with the synthesis that keeps equal registers apart
+(cea4b27), with the stages of 66e0286 up to global route, which ran while
+run 7 was routing. Means at SS after its tree were 311.8, 408.9 and 453.0 ps
+for clk_core, clk_half and clk_qtr. Its global route had no overflow (M2
+47.8%, M3 43.8% used), and its slack is the flow's after the global-route
+repair (setup margin 20 ps, 20 endpoints). Detailed routing, the ECO and
+sign-off are still to come.

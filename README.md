@@ -81,8 +81,8 @@ compared as different. Synthesis keeps such registers apart since commit
 cea4b27, for 162 more flops and 0.8% more area. On a scratch variant placed
 from that synthesis, signoff's rtl check passes (7 of 7 items, 221 of 36,278
 points on random cycles), as do equivalence, the floorplan check and the
-early run. Run 7 predates the change, so its netlist still fails rtl, and
-the next run starts from synthesis.
+early run. Run 7 predates the change, so its netlist still fails rtl; run 8
+starts from the new synthesis.
 
 RTL freeze: the RTL (`rtl/`) is frozen at commit 5feb3c7, unchanged since.
 Coverage reached 99.3% of lines and 98.8% of branches on it. A later change
@@ -108,7 +108,9 @@ read_slang, Verilator, Icarus Verilog and Python 3.
 | `make cases` | rebuilds `tests/cases/` from the model |
 
 `build/` holds every result and may be a link to a cache folder. The flow runs
-at 8 threads; a run is repeatable only at the same count.
+at 8 threads and the detailed router at 12 (`ROUTE_THREADS`); a run is
+repeatable only at the same counts. The detailed router needs up to 42 GB,
+so nothing else of size should run beside it.
 
 ## Layout of the repository
 
@@ -156,9 +158,11 @@ at 8 threads; a run is repeatable only at the same count.
   repair with new wires, routed again) has not finished in a test: its
   detailed route needs about 37 GB alone and ran out of room beside other
   work. The ECO stage runs only the SLVT swaps until it has.
-- The next run starts from synthesis (equal registers kept apart), which
-  at 8 threads takes about 6.3 hours to GDS, 3.7 of them in detailed
-  routing, and a whole `signoff run` about an hour more.
+- Run 8, on the synthesis that keeps equal registers apart, has been through
+  global route (overflow 0, setup -12.7 ps at the flow's 20 ps margin). Its
+  detailed route of at most 20 passes at 12 threads, about 2 to 2.5 hours if
+  the first pass's speed-up holds, the ECO, GDS and a whole `signoff run` of
+  about an hour are next.
 - Placement regions. With regions for the real-time column and the tables,
   global placement did not converge (run 2a), so they are off
   (`FLOW_REGIONS = 0`) and the floorplan check does not hold the members to
