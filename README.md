@@ -149,11 +149,13 @@ so nothing else of size should run beside it.
   the machine's 47 GB, and its first pass left 44,786 violations; the same 2
   M4 spacing violations at the pins cap_rdata[64] and cap_rdata[192] of two
   capture macros remain after it in runs 5 and 6. Run 7's router was down to
-  4 violations by its 12th pass and then spent 1.5 to 9 minutes on each
-  further pass without clearing them, with the stock limit of 64 ahead, and was
-  stopped in its 18th; the router now stops after 20 passes. M2 and M3 carry
-  two thirds of the wire while M5 to M7 stay under 11% used: global-route
-  layer adjustments that lift wire off M2 and M3 have not been tried.
+  4 violations by its 12th pass (those two, and an M4 and a V4 spacing
+  violation on a clock net of the table's shadow entries) and then spent 1.5
+  to 9 minutes on each further pass without clearing them, with the stock
+  limit of 64 ahead, and was stopped in its 18th. The router now stops after
+  20 passes, and what it leaves needs the routing ECO. M2 and M3 carry two
+  thirds of the wire while M5 to M7 stay under 11% used: global-route layer
+  adjustments that lift wire off M2 and M3 have not been tried.
 - The routing ECO (`flow/eco.tcl`: macro clock buffers, slew, setup and hold
   repair with new wires, routed again) has not finished in a test: its
   detailed route needs about 37 GB alone and ran out of room beside other
