@@ -45,7 +45,7 @@ CTS_INPUTS = cat $(FLOW_STAMPS)/place $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/po
     sed -n '/^\# clock tree$$/,/^\# routing$$/p' $(CONFIG)
 PADS_INPUTS = cat $(FLOW_STAMPS)/cts $(FLOW_DIR)/crossing_pads.tcl $(FLOW_DIR)/shift_hold.tcl \
     $(FLOW_DIR)/shift_hold_corner.tcl $(PROJECT_DIR)/constraints/abalone_dpd.shift.sdc; \
-    sed -n '/^pads:/,/^route:/p' $(FLOW_DIR)/flow.mk
+    sed -n '/^pads:/,/^grt:/p' $(FLOW_DIR)/flow.mk
 GRT_INPUTS = cat $(FLOW_STAMPS)/pads $(wildcard $(FLOW_DIR)/route_*.tcl); \
     sed -n '/^\# routing$$/,/^\# detailed routing$$/p' $(CONFIG)
 ROUTE_INPUTS = cat $(FLOW_STAMPS)/grt; \
