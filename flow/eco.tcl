@@ -1,6 +1,11 @@
 # ECO on the routed database: slew, setup and hold repaired against extracted
 # parasitics, then only the touched nets routed again.
 #
+# Not in use (ECO_STEPS = vt): this session extracts and then writes the
+# database that goes on, which drops the router's patches (eco_vt.tcl says
+# more). It needs the split of the vt step, decide on an extraction and
+# edit an unextracted database, before it is used.
+#
 # In and out: ABALONE_ECO_IN and ABALONE_ECO_OUT under the results folder,
 # by default the router's 5_3_fillcell.odb and 5_4_eco.odb.
 #

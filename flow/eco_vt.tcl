@@ -6,7 +6,14 @@
 # mixes them. eco_vt_guard.tcl then takes back the swaps on paths that miss
 # hold at the fast corner, in each mode.
 #
-# In and out: ABALONE_ECO_IN and ABALONE_ECO_OUT under the results folder.
+# In and out: ABALONE_ECO_IN under the results folder, and the list of swaps
+# and the extraction named after ABALONE_ECO_OUT. This session writes no
+# database: OpenRCX reorders every routed wire into paths when it extracts,
+# and the router's patch rectangles (the M2 end caps at stacked V1 and V2,
+# among others) do not survive that. Run 8's database, written after the
+# extraction, lost them all, and sign-off's DRC found 29,968 V1 end caps short
+# and 2,454 M2 and M3 corner spacings in 84 windows. eco_vt_apply.tcl makes
+# the swaps on the database as routed.
 
 set ::env(CORNERS) slow
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -86,9 +93,3 @@ foreach inst [$block getInsts] {
 puts [format "eco_vt: %d cells swapped to SLVT; SLVT now %d of %d cells, %.1f%%" \
     $swapped $slvt $all_cells [expr {100.0 * $slvt / $all_cells}]]
 eco_summary "after SLVT swaps"
-
-# Cells that earlier stages added without their supplies are tied here too,
-# which changes no wire.
-source $::env(ABALONE_FLOW)/supplies.tcl
-
-write_db $::env(RESULTS_DIR)/$::env(ABALONE_ECO_OUT)

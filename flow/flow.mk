@@ -51,11 +51,13 @@ GRT_INPUTS = cat $(FLOW_STAMPS)/pads $(wildcard $(FLOW_DIR)/route_*.tcl); \
 ROUTE_INPUTS = cat $(FLOW_STAMPS)/grt; \
     sed -n '/^\# detailed routing$$/,/^\# finishing$$/p' $(CONFIG); \
     echo 'ROUTE_THREADS=$(ROUTE_THREADS)'
-ECO_INPUTS = cat $(FLOW_STAMPS)/route $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_vt.tcl $(FLOW_DIR)/eco_vt_guard.tcl \
+ECO_INPUTS = cat $(FLOW_STAMPS)/route $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_vt.tcl $(FLOW_DIR)/eco_vt_apply.tcl \
+    $(FLOW_DIR)/eco_vt_guard.tcl \
     $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/supplies.tcl $(FLOW_DIR)/macro_clocks.tcl; \
     echo 'ECO_STEPS=$(ECO_STEPS)'
-FINAL_INPUTS = cat $(FLOW_STAMPS)/eco; \
-    sed -n '/^\# finishing$$/,$$p' $(CONFIG)
+FINAL_INPUTS = cat $(FLOW_STAMPS)/eco $(FLOW_DIR)/gds_wire_ends.py; \
+    sed -n '/^\# finishing$$/,$$p' $(CONFIG); \
+    sed -n '/^final:/,/^\# The floorplan check/p' $(FLOW_DIR)/flow.mk
 
 # tool versions and settings that live outside the files
 FLOW_SETTINGS = LANES=$(LANES) THREADS=$(FLOW_THREADS) DONT_USE=$(FLOW_DONT_USE) $(FLOW_ARGS) \
@@ -143,9 +145,12 @@ eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_4_eco.odb,$(ECO_COMMANDS))
 
 # ECO_STEPS: route (eco.tcl: repair with new wires, routed again) and vt
-# (eco_vt.tcl: SLVT swaps on failing setup paths, no wire changes, then
-# eco_vt_guard.tcl in each mode: swaps on paths short of hold at the fast
-# corner taken back), in order.
+# (eco_vt.tcl: SLVT swaps on failing setup paths decided on an extraction,
+# eco_vt_apply.tcl: the swaps made on the unextracted database, no wire
+# changes, then eco_vt_guard.tcl in each mode: swaps on paths short of hold at
+# the fast corner taken back), in order. No session that extracts may write
+# the database that goes on: the extraction reorders the wires and drops the
+# router's patches (eco_vt.tcl says more).
 # The route step's detailed routing has not yet finished in a test, so the
 # default is vt alone.
 ECO_STEPS ?= vt
@@ -156,8 +161,12 @@ ECO_COMMANDS = rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_5_eco_vt.odb 
          $(FLOW_TCL) $(FLOW_DIR)/eco.tcl) 2>&1 | tee $(FLOW_LOGS)/5_4_eco.log && \
         test -f $(FLOW_RESULTS)/5_4_eco.odb && mv $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_in.odb &&) \
     $(if $(filter vt,$(ECO_STEPS)), \
+        rm -f $(FLOW_RESULTS)/5_5_eco_vt.swaps && \
         (export ABALONE_ECO_IN=5_4_in.odb ABALONE_ECO_OUT=5_5_eco_vt.odb; \
          $(FLOW_TCL) $(FLOW_DIR)/eco_vt.tcl) 2>&1 | tee $(FLOW_LOGS)/5_5_eco_vt.log && \
+        grep -q '^eco: after SLVT swaps: ' $(FLOW_LOGS)/5_5_eco_vt.log && \
+        (export ABALONE_ECO_IN=5_4_in.odb ABALONE_ECO_OUT=5_5_eco_vt.odb ABALONE_ECO_SWAPS=5_5_eco_vt.swaps; \
+         $(FLOW_TCL) $(FLOW_DIR)/eco_vt_apply.tcl) 2>&1 | tee $(FLOW_LOGS)/5_5_eco_vt_apply.log && \
         test -f $(FLOW_RESULTS)/5_5_eco_vt.odb && \
         for mode in func shift; do \
             rm -f $(FLOW_RESULTS)/5_6_guard.odb; \
@@ -172,7 +181,18 @@ ECO_COMMANDS = rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_5_eco_vt.odb 
     cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 
 final: eco
-	$(call run_stage,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ORFS) do-finish do-gds)
+	$(call run_stage,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(FINAL_COMMANDS))
+
+# The flow's stream loses a few wire ends (flow/gds_wire_ends.py says which);
+# they are drawn again from the final DEF into 6_final.gds.
+FINAL_COMMANDS = rm -f $(FLOW_RESULTS)/6_final.gds && $(ORFS) do-finish do-gds && \
+    ($(ORFS) vars > /dev/null && . $(FLOW_OBJECTS)/vars.sh && \
+     klayout -b -r $(FLOW_DIR)/gds_wire_ends.py -rd def_file=$(FLOW_RESULTS)/6_final.def \
+        -rd lef_files="$$TECH_LEF" -rd lyt_file=$(FLOW_OBJECTS)/klayout.lyt \
+        -rd gds_in=$(FLOW_RESULTS)/6_1_merged.gds -rd gds_out=$(FLOW_RESULTS)/6_final.gds.tmp \
+        -rd top=abalone_dpd) 2>&1 | tee $(FLOW_LOGS)/6_2_wire_ends.log && \
+    grep -q '^gds_wire_ends: .* written' $(FLOW_LOGS)/6_2_wire_ends.log && \
+    mv $(FLOW_RESULTS)/6_final.gds.tmp $(FLOW_RESULTS)/6_final.gds
 
 # The floorplan check runs with the flow's own variables.
 CHECK_ODB ?= $(FLOW_RESULTS)/3_place.odb

@@ -115,6 +115,13 @@ proc plan_geometry {} {
     set capture_west [expr {$column_x + $halo}]
     set capture_east_col [expr {$capture_west + $capture_w + $channel}]
     set capture_east [expr {$capture_east_col + $capture_w}]
+    # The kit's fakeram_256x64 blocks M4 to its edges, and its lowest pin
+    # (rd_out[0]) stands 48 nm above its bottom. Stacked flush, that pin is
+    # 48 nm from the lower macro's obstruction, which the technology LEF counts
+    # as wide metal, wanting 72 nm on M4 (its spacing table): the detailed
+    # router left exactly those two violations in runs 5 to 7. One M4 pitch
+    # between the pairs leaves 96 nm.
+    set capture_gap 0.048
 
     # banks: two facing pairs on one channel, flush south and east
     set bank_master [[plan_macro fakeregfile_128x64 *u_bank0*] getMaster]
@@ -133,7 +140,7 @@ proc plan_geometry {} {
         error [format "plan: the capture group ends at %.1f um, past the banks at %.1f um; the real-time column is %.1f um wide" \
             $capture_east $bank_west [expr {$column_x - $x0}]]
     }
-    if {$y0 + 2 * $capture_h + $halo > $band_y || $y0 + 2 * $bank_h + $halo > $band_y - $coef_h - 2 * $halo} {
+    if {$y0 + 2 * $capture_h + $capture_gap + $halo > $band_y || $y0 + 2 * $bank_h + $halo > $band_y - $coef_h - 2 * $halo} {
         error "plan: the macro stacks reach the receive band"
     }
 
@@ -146,8 +153,8 @@ proc plan_geometry {} {
 
     dict set plan macro *u_cap_ref0* [list fakeram_256x64 $capture_west $y0 MY]
     dict set plan macro *u_cap_fb0* [list fakeram_256x64 $capture_east_col $y0 R0]
-    dict set plan macro *u_cap_ref1* [list fakeram_256x64 $capture_west [expr {$y0 + $capture_h}] MY]
-    dict set plan macro *u_cap_fb1* [list fakeram_256x64 $capture_east_col [expr {$y0 + $capture_h}] R0]
+    dict set plan macro *u_cap_ref1* [list fakeram_256x64 $capture_west [expr {$y0 + $capture_h + $capture_gap}] MY]
+    dict set plan macro *u_cap_fb1* [list fakeram_256x64 $capture_east_col [expr {$y0 + $capture_h + $capture_gap}] R0]
     dict set plan macro *u_bank0* [list fakeregfile_128x64 $bank_west $y0 MY]
     dict set plan macro *u_bank1* [list fakeregfile_128x64 $bank_east_col $y0 R0]
     dict set plan macro *u_bank2* [list fakeregfile_128x64 $bank_west [expr {$y0 + $bank_h}] MY]

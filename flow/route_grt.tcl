@@ -9,3 +9,24 @@ set ::env(SETUP_SLACK_MARGIN) 20
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 10
 puts "route_grt: global-route repair margins setup $::env(SETUP_SLACK_MARGIN) ps, slew $::env(SLEW_MARGIN)%, capacitance $::env(CAP_MARGIN)%"
+
+# The pads stage holds the buffers on the ports with dont_touch, so that the
+# repair here cannot remove them. repair_design then stops with RSZ-3006 when
+# it wants to buffer the net into such a buffer (run 9: port_net_0, the long
+# wire from the end of scan chain 0 to the buffer on scan_out[0]). The port
+# buffers are released here, and the repair is told not to remove buffers.
+set ::env(SKIP_BUFFER_REMOVAL) 1
+set released 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getName] in {clk_core clk_rx scan_clk}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 0
+            incr released
+        }
+    }
+}
+puts "route_grt: $released port buffers released from dont_touch; buffer removal off"

@@ -247,7 +247,102 @@ proc check_macros {plan} {
         }
     }
     result "macro halos" [expr {$intruders == 0}] "$intruders cells within $halo um of a macro"
+    check_macro_spacing
     return [dict values $boxes]
+}
+
+# A macro's shapes in the die's frame, for the orientations that the plan uses
+proc macro_shapes {inst kind} {
+    lassign [box_um [$inst getBBox]] bx0 by0 bx1 by1
+    set master [$inst getMaster]
+    set width [plan_um [$master getWidth]]
+    set height [plan_um [$master getHeight]]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY MX R180}} {
+        error "macro [$inst getName]: orientation $orient is not handled"
+    }
+    set geometry {}
+    if {$kind eq "pins"} {
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            foreach mpin [$mterm getMPins] {
+                lappend geometry {*}[$mpin getGeometry]
+            }
+        }
+    } else {
+        set geometry [$master getObstructions]
+    }
+    set shapes {}
+    foreach shape $geometry {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL"} continue
+        lassign [list [plan_um [$shape xMin]] [plan_um [$shape yMin]] [plan_um [$shape xMax]] [plan_um [$shape yMax]]] x0 y0 x1 y1
+        if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+        }
+        if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+        }
+        lappend shapes [list [$layer getName] [expr {$bx0 + $x0}] [expr {$by0 + $y0}] [expr {$bx0 + $x1}] [expr {$by0 + $y1}]]
+    }
+    return $shapes
+}
+
+# Every signal pin of a macro keeps the wide-metal spacing of its layer from the
+# obstructions of the macros beside it. The technology LEF's spacing tables
+# for M4 and M5 want 72 nm beside metal wider than 24 nm (M6: wider than 32),
+# and a macro's obstruction is such metal; the detailed router cannot mend a
+# pin that is too close. A pin on another layer is not measured and fails.
+proc check_macro_spacing {} {
+    set wide_spacing {M4 0.072 M5 0.072 M6 0.072}
+    set unmeasured 0
+    set macros {}
+    foreach inst [[plan_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set closest ""
+    set worst 1e9
+    set pairs 0
+    foreach a $macros {
+        set box_a [box_um [$a getBBox]]
+        foreach b $macros {
+            if {$a eq $b} continue
+            set box_b [box_um [$b getBBox]]
+            if {[overlap [grow $box_a 1.0] $box_b] <= 0} continue
+            incr pairs
+            set obstructions [macro_shapes $b obstructions]
+            foreach pin [macro_shapes $a pins] {
+                lassign $pin layer px0 py0 px1 py1
+                if {![dict exists $wide_spacing $layer]} {
+                    incr unmeasured
+                    continue
+                }
+                foreach obstruction $obstructions {
+                    lassign $obstruction olayer ox0 oy0 ox1 oy1
+                    if {$olayer ne $layer} continue
+                    set dx [expr {max(0.0, max($ox0 - $px1, $px0 - $ox1))}]
+                    set dy [expr {max(0.0, max($oy0 - $py1, $py0 - $oy1))}]
+                    set distance [expr {hypot($dx, $dy)}]
+                    set margin [expr {$distance - [dict get $wide_spacing $layer]}]
+                    if {$margin < $worst} {
+                        set worst $margin
+                        set closest [format "%s pin at (%.3f, %.3f) %.3f um from %s on %s" \
+                            [$a getName] $px0 $py0 $distance [$b getName] $layer]
+                    }
+                }
+            }
+        }
+    }
+    if {$pairs == 0} {
+        result "macro pin spacing" 1 "no macros within 1 um of each other"
+    } elseif {$unmeasured} {
+        result "macro pin spacing" 0 "$unmeasured pin shapes on layers without a spacing rule here"
+    } else {
+        result "macro pin spacing" [expr {$worst >= -0.0005}] \
+            [format "%d neighbouring pairs; closest: %s (%.3f um to spare)" $pairs $closest $worst]
+    }
 }
 
 # Pin edges from the port table of the interface specification

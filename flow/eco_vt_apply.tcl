@@ -1,0 +1,49 @@
+# Makes the SLVT swaps that eco_vt.tcl listed, on the database as routed
+#
+# eco_vt.tcl decides the swaps in a session that has extracted the wires,
+# which reorders them and drops the router's patches, so it writes only the
+# list. This session reads the routed database, which it has not extracted,
+# swaps each listed cell to the SLVT twin of its old master, ties the supplies
+# and writes the result. The swap changes no wire.
+#
+# ABALONE_ECO_IN and ABALONE_ECO_OUT: the databases; ABALONE_ECO_SWAPS: the
+# list (instance and old master on each line), all under the results folder.
+
+read_db $::env(RESULTS_DIR)/$::env(ABALONE_ECO_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set handle [open $::env(RESULTS_DIR)/$::env(ABALONE_ECO_SWAPS)]
+set lines [split [read $handle] "\n"]
+close $handle
+set swapped 0
+foreach line $lines {
+    if {[string trim $line] eq ""} continue
+    if {[llength $line] != 2} {
+        error "eco_vt_apply: unreadable line in the swap list: $line"
+    }
+    lassign $line name original
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco_vt_apply: no instance $name"
+    }
+    if {[[$inst getMaster] getName] ne $original} {
+        error "eco_vt_apply: $name is [[$inst getMaster] getName], the list says $original"
+    }
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $original -> stem]} {
+        error "eco_vt_apply: $original has no SLVT twin"
+    }
+    set twin [$db findMaster ${stem}SL]
+    if {$twin eq "NULL"} {
+        error "eco_vt_apply: no master ${stem}SL"
+    }
+    $inst swapMaster $twin
+    incr swapped
+}
+puts "eco_vt_apply: $swapped cells swapped to SLVT"
+
+# Cells that earlier stages added without their supplies are tied here too,
+# which changes no wire.
+source $::env(ABALONE_FLOW)/supplies.tcl
+
+write_db $::env(RESULTS_DIR)/$::env(ABALONE_ECO_OUT)
