@@ -66,7 +66,8 @@ Findings
        resets).
      - signoff gatesim (three random starts and all ones), with the first
        table of bench run test=extra equal to the model's
-     - bench passes; gatesim not run
+     - passed: signoff gatesim on run 8's synthesized and final netlists,
+       every test from three random starts and all ones (16 items)
    * - R4
      - With no regularization, one sample that crosses T7 by 4 LSB with a
        residual of 20 LSB gives c7 = 5 against gains of a few tenths, and the
@@ -117,13 +118,13 @@ Findings
      - own script clock_report after CTS and after routing (both arrivals of
        every crossing pair, SS and FF, both modes), signoff slack
      - open: the divided trees end 100 and 130 ps after clk_core (run 4c),
-       and only launching pairs are padded. After routing (run 6, clock
-       report at SS in func) core to half pairs are within 56.6 ps, but half
-       to core reach 89.2 ps, core to qtr 99.7 and qtr to core 160.7 (1,897 of
-       1,898 pairs over 80). After the tree in run 7 (estimated wires) the
-       divider flops see the clk_core root at 34.7 ps, and the means are
-       316.4, 409.6 and 439.1 ps for clk_core, clk_half and clk_qtr: the
-       divided trees are as deep as clk_core's
+       and only launching pairs are padded. After routing in run 8 (clock
+       report at SS in func) the divider flops see the clk_core root at 33.5
+       ps, the means are 288.9, 389.3 and 443.8 ps for clk_core, clk_half and
+       clk_qtr, and the worst pairs are core to half 90.5 ps, half to core
+       109.6, core to qtr 87.1 and qtr to core 185.2 (1,897 of 1,898 pairs
+       over 80): the divided trees are as deep as clk_core's. Signoff slack
+       meets setup and hold on every crossing (run 8)
    * - R8
      - In shift mode the half and qtr muxes took scan_clk with no divider
        delay, and the offset between the trees reversed. The shadow to active
@@ -136,9 +137,11 @@ Findings
      - signoff slack in mode shift at SS and FF, with the min-delay paths into
        the active table listed after CTS
      - open: scan legs padded and shift hold repaired before and after the
-       crossing pads. Signoff slack in mode shift (run 6): every register
-       meets setup and hold at SS, TT and FF; the rx_out ports miss hold at
-       SS by 4.0 ps
+       crossing pads, and once more at the slow corner alone. Signoff slack
+       in mode shift (run 8) meets hold at SS, TT and FF: registers +27.1,
+       +14.8 and +5.6 ps, the rx_out ports +0.6, +0.2 and +0.7 ps. The
+       listing of min-delay paths into the active table after CTS has not
+       been written
    * - R9
      - The real-time path holds about 60% of the cells but had a 74 um column,
        about 66% dense before repair and before scan, which adds 11 to 13%.
@@ -270,7 +273,9 @@ them as follows.
      - The macros draw about 46 mA at 0.63 V, and the logic's share and the
        strap pitch come from the first drop analysis (Power grid).
      - signoff ir on the first routed run
-     - open
+     - open: signoff ir in run 8 gives 2.89% on VSS and 2.75% on VDD
+       against 2%, worst at the east bank macros; the macros sit 8 mV below
+       the cells beside them, and the M9 straps stand 21.6 um apart
    * - R21
      - SLVT share
      - At most 35% of placed cells, counted on the synthesized, placed and

@@ -19,7 +19,8 @@ run   stage      commit       WNS       TNS        hold WNS  overflow   DRC     
 5     routing    b9824ba      -29.9     -234       -16.5     0          2 left    \-           r05_first_routed
 6     sign-off   fada3de      -44.1     -393.9     -4.0      0          2 left    \-           r06_signoff_pass
 7     routing    07b1aa0      -11.5     \-         \-        0          stopped   \-           r07_second_signoff
-8     global rt. 66e0286      -12.7     \-         \-        0          \-         \-           \-
+8     sign-off   fa3347a      +3.9      0          +0.7      0          42,724    18,541       r08_third_signoff
+9     routing    b2c5433      \-        \-         \-        0          \-         \-           \-
 ===== ========== ============ ========= ========== ========= ========== ========= ============ ======================
 
 Run 1a is LANES 1 and run 1b LANES 2, on the RTL of the working tree after
@@ -40,9 +41,14 @@ detailed route was stopped in its 18th pass with 4 violations left, so it
 has no sign-off figures.
 
 Run 8 is the first with the synthesis that keeps equal registers apart
-(cea4b27), with the stages of 66e0286 up to global route, which ran while
-run 7 was routing. Means at SS after its tree were 311.8, 408.9 and 453.0 ps
-for clk_core, clk_half and clk_qtr. Its global route had no overflow (M2
-47.8%, M3 43.8% used), and its slack is the flow's after the global-route
-repair (setup margin 20 ps, 20 endpoints). Detailed routing, the ECO and
-sign-off are still to come.
+(cea4b27), built with the stages of fa3347a. Its slack is the whole
+``signoff run``'s on the final database: setup in func at SS, and the hold
+figure at FF is rx_out in shift (registers +5.6 ps). Its DRC count is the
+violations that sign-off's routing check finds in the final database (the
+router itself ended with 2), and its area the cell area that sign-off reports.
+
+Run 9 takes run 8's synthesis through the stages of b2c5433: the upper
+capture macros 48 nm higher, the port buffers free at global route, the
+SLVT-swap ECO on an unextracted database and the lost wire ends drawn again
+in the GDS. Its global route had no overflow (M2 47.0%, M3 43.7% used) and
+-28.1 ps of setup at the flow's 20 ps margin on 47 endpoints.

@@ -24,65 +24,53 @@ are in `doc/`.
 
 ## Targets and results
 
-Figures come from the runs in `runs/`, each with its record there. Run 3
-is the CI sequence from a clean checkout of commit ddcc3c0, placed at LANES 1.
-Run 6 builds the clock trees on it and routes it with the stages of commit
-fada3de (ECO stage empty), and is the first with a whole `signoff run` in
-both modes. Sign-off times one corner a session, on parasitics extracted from
-the final layout; the macros' views are typical only.
+Figures come from the runs in `runs/`, each with its record there. Run 8 is
+the first from the synthesis that keeps equal registers apart, built with the
+stages of commit fa3347a, and the first with `make signoff` run end to end in
+one command: the whole `signoff run` in both modes and our own scripts.
+Sign-off times one corner a session, on parasitics extracted from the final
+layout; the macros' views are typical only.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| period, clk_core, SS | 889 ps | setup -44.1 ps in func, u_datapath supply_product to supply_term_re (10 paths listed under 0); -20.1 ps on 9 endpoints after the SLVT-swap ECO, which sign-off has not read | run 6, signoff slack; ECO: run 6, `flow/eco_vt.tcl` |
-| hold, SS and FF, both modes | 0 ps | func met at SS, TT and FF (+23.6, +2.0 ps at SS and FF); shift misses by 4.0 ps at SS on rx_out, met at TT and FF | run 6, signoff slack |
-| insertion delay, SS | 350 ps clk_core and clk_rx, 420 ps clk_half and clk_qtr | maximum 417.1, 571.4, 518.2 and 221.6 ps (clk_core, clk_half, clk_qtr, clk_rx), mean 297.1, 388.6, 431.0 and 218.7 | run 6, `scripts/clock_report.tcl`, func |
-| skew within a clock | 80 ps | 143.5, 198.9, 102.2 and 6.0 ps at SS | run 6, clock report |
-| crossing pairs | within 80 ps, aim 40 | core to half 56.6 ps, half to core 89.2, core to qtr 99.7, qtr to core 160.7 (1,897 of 1,898 pairs over 80) at SS in func | run 6, clock report |
+| period, clk_core, SS | 889 ps | setup met: +3.9 ps in func at SS (u_cordic vector_stage[1]), +233.4 at TT, +270.6 at FF | run 8, signoff slack |
+| hold, SS and FF, both modes | 0 ps | met: registers +27.1 ps at SS and +5.6 at FF in both modes; rx_out in shift +0.6, +0.2 and +0.7 ps at SS, TT and FF | run 8, signoff slack |
+| insertion delay, SS | 350 ps clk_core and clk_rx, 420 ps clk_half and clk_qtr | maximum 388.8, 469.4, 505.5 and 232.0 ps (clk_core, clk_half, clk_qtr, clk_rx), mean 288.9, 389.3, 443.8 and 227.0: missed | run 8, `scripts/clock_report.tcl`, func |
+| skew within a clock | 80 ps | 111.3, 99.3, 94.1 and 11.4 ps at SS: missed but for clk_rx | run 8, clock report |
+| crossing pairs | within 80 ps, aim 40 | core to half 90.5 ps, half to core 109.6, core to qtr 87.1, qtr to core 185.2 (1,897 of 1,898 pairs over 80) at SS in func: missed | run 8, clock report |
+| worst slack between clk_core, clk_half, clk_qtr | met | every direction met at SS and FF; least core to half setup at SS, +18.7 ps | run 8, `scripts/slack_table.tcl` |
 | latency | at most 22 clk_core cycles | 18, equal for the envelope | signoff bench |
 | correlation throughput | corr_cycles_per_sample x mac_lanes / 2 at most 210 | 377 x 1 / 2 = 188.5 | signoff bench |
-| cells | about 52,000 placed (estimate); the limit is 104,000 and synthesis may hold 1.5 times that | 129,258 synthesized (signoff size passes), 145,230 after routing | runs 1 and 6 |
-| starting utilization | 53% | 53.0% | run 6, `scripts/design_stats.tcl` |
-| SLVT share | at most 35% of cells | 18.3% after routing | run 6, design statistics |
-| coverage | 90% of lines and branches | 99.3% and 98.8% | `scripts/coverage.sh`, fdac790; signoff coverage passes in run 6 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff mutants, cca014a |
-| routing | no overflow, no DRC violation | global route overflow 0; the detailed router ends with 2 M4 spacing violations at two capture-macro pins | run 6 |
-| DRC, LVS | clean | signoff drc and lvs pass | run 6 |
+| cells | about 52,000 placed (estimate); the limit is 104,000 and synthesis may hold 1.5 times that | 130,569 synthesized (signoff size passes), 144,522 placed after routing | run 8 |
+| starting utilization | 53% | 53.2% | run 8, `scripts/design_stats.tcl` |
+| SLVT share | at most 35% of cells | 18.1% after routing | run 8, design statistics |
+| die | | 278.27 x 140.135 um, 38,995 um2 | run 8, signoff |
+| power | | 98.4 mW at SS on the workload, 49.1 mW of it the macros' | run 8, signoff power |
+| IR drop | 2% a rail | 2.89% VSS, 2.75% VDD at the east bank macros: missed | run 8, signoff ir |
+| coverage | 90% of lines and branches | 99.3% and 98.8% | signoff coverage, run 8 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff mutants, run 8 |
+| routing | no overflow, no DRC violation | global route overflow 0; 42,724 rule violations in the final database, from patches that the ECO's extraction dropped (mended since) | run 8, signoff routing |
+| DRC, LVS | clean | drc: 32,423 markers in 84 of 420 windows, same cause, and 20 wire ends lost in the GDS; lvs: only those 20 wire ends | run 8, signoff drc and lvs |
 
 ## State
 
 The block is not signed off. The flow runs from the RTL to GDS: synthesis,
 floorplan, placement with scan stitched by location, clock trees with our own
 root, balance and crossing-pad stages, hold repair in both modes before and
-after the pads, routing, an ECO stage and fill. The RTL is frozen (below).
+after the pads, routing, an SLVT-swap ECO and fill. The RTL is frozen (below).
 
-Run 6 was the first whole `signoff run` in both modes (func and shift), on
-the final database of the stages of commit fada3de; its record lists what it
-found, and the figures above are its. Run 7 took the same placed database
-through the mended tree, pad and routing stages (commits 86de11c to 07b1aa0,
-record in `runs/`). Its global route had no overflow and -11.5 ps of setup
-at the flow's margin, but its detailed route held 4 violations from its 12th
-pass on and, at 1.5 to 9 minutes a pass, could not reach the stock limit of
-64 passes in the time left, so it was stopped in its 18th pass without an
-ECO, GDS or sign-off. What run 6 left open stands in `signoff/pending`, a
-row for each miss with its figure: setup in func at SS, rx_out hold in shift
-at SS, slew on the scan_clk and test_mode wires to the clk_rx mux, supply
-pins of late cells on no net, loops from port buffers on two tied outputs,
-clock slew at the bank macros, IR drop, the RTL comparison, and the checks
-that had not finished (DRC, gatesim, the record). The flow carries a mend
-for each but setup, which the SLVT-swap ECO took to -20.1 ps on run 6's
-database, and none of the mends has been through a sign-off run yet.
-
-The check of the final netlist against the RTL (signoff rtl) failed in
-run 6 on 228 registers and 3 outputs. Synthesis had merged registers with
-equal next states, such as the sign bit of the CORDIC's input register with
-its fold flag and the duplicated sign bits of the term registers, and 76 RTL
-registers were left without a partner; the registers behind them then
-compared as different. Synthesis keeps such registers apart since commit
-cea4b27, for 162 more flops and 0.8% more area. On a scratch variant placed
-from that synthesis, signoff's rtl check passes (7 of 7 items, 221 of 36,278
-points on random cycles), as do equivalence, the floorplan check and the
-early run. Run 7 predates the change, so its netlist still fails rtl; run 8
-starts from the new synthesis.
+Run 8 met timing in every mode and corner, and passed the checks of the
+netlists (rtl, equiv, structure), gate-level simulation, the grid's
+connections, electrical limits, clock-pin slew and port skew, power,
+crossings, placement and macros. Its final database failed routing and DRC
+because the ECO had written its database after an extraction, which dropped
+the router's 236,717 patch rectangles, and LVS on 20 wire ends that the GDS
+stream lost; the two M4 spacings at the stacked capture macros remained as in
+runs 5 to 7; and the static drop at the bank macros is 2.89% against 2%. The
+first three are mended in the flow (commit b2c5433): the ECO makes its swaps
+on an unextracted database, the final stage draws the lost wire ends again,
+and the upper capture macros stand 48 nm higher. Run 9 routes the design
+with them. Each miss stands in `signoff/pending` with its figure.
 
 RTL freeze: the RTL (`rtl/`) is frozen at commit 5feb3c7, unchanged since.
 Coverage reached 99.3% of lines and 98.8% of branches on it. A later change
@@ -109,7 +97,7 @@ read_slang, Verilator, Icarus Verilog and Python 3.
 
 `build/` holds every result and may be a link to a cache folder. The flow runs
 at 8 threads and the detailed router at 12 (`ROUTE_THREADS`); a run is
-repeatable only at the same counts. The detailed router needs up to 42 GB,
+repeatable only at the same counts. The detailed router needs up to 44 GB,
 so nothing else of size should run beside it.
 
 ## Layout of the repository
@@ -134,37 +122,41 @@ so nothing else of size should run beside it.
   builder and the solver about 12,000 each. LANES is 1, the count nearest the
   estimate. The RTL was frozen without an area rework.
 - Divided trees. The divider flops sit on the clk_core root ahead of its
-  tree (34.7 ps at SS), but clk_half and clk_qtr then get trees as deep as
-  clk_core's, so their means end 93 and 123 ps after clk_core's (316.4,
-  409.6 and 439.1 ps at SS after the tree in run 7, estimated wires), and
-  clk_qtr's mean is 19 ps over its 420 ps ceiling. Meeting the 80 ps pair
-  target and the ceilings together needs divided trees about 90 ps
+  tree (33.5 ps at SS in run 8), but clk_half and clk_qtr then get trees as
+  deep as clk_core's, so their means end 100 and 155 ps after clk_core's
+  (288.9, 389.3 and 443.8 ps at SS after routing in run 8), and the
+  insertion, skew and crossing-pair targets are missed. Meeting the 80 ps
+  pair target and the ceilings together needs divided trees about 90 ps
   shallower than clk_core's, or a faster clk_core tree with a delay at its
-  root; neither has been built.
+  root; neither has been built. Sign-off's own clock checks (port skew,
+  clock-pin slew) and every crossing's slack pass.
 - Crossing pairs. The pads cover only clk_core registers that launch into a
   divided clock. The registers that capture from one, the active table above
   all, keep the whole gap, since a pad there would cut the real-time path's
   setup.
-- Detailed routing took 3 h 40 min at 8 threads and 42.9 GB in run 6, near
-  the machine's 47 GB, and its first pass left 44,786 violations; the same 2
-  M4 spacing violations at the pins cap_rdata[64] and cap_rdata[192] of two
-  capture macros remain after it in runs 5 and 6. Run 7's router was down to
-  4 violations by its 12th pass (those two, and an M4 and a V4 spacing
-  violation on a clock net of the table's shadow entries) and then spent 1.5
-  to 9 minutes on each further pass without clearing them, with the stock
-  limit of 64 ahead, and was stopped in its 18th. The router now stops after
-  20 passes, and what it leaves needs the routing ECO. M2 and M3 carry two
-  thirds of the wire while M5 to M7 stay under 11% used: global-route layer
-  adjustments that lift wire off M2 and M3 have not been tried.
-- The routing ECO (`flow/eco.tcl`: macro clock buffers, slew, setup and hold
-  repair with new wires, routed again) has not finished in a test: its
-  detailed route needs about 37 GB alone and ran out of room beside other
-  work. The ECO stage runs only the SLVT swaps until it has.
-- Run 8, on the synthesis that keeps equal registers apart, has been through
-  global route (overflow 0, setup -12.7 ps at the flow's 20 ps margin). Its
-  detailed route of at most 20 passes at 12 threads, about 2 to 2.5 hours if
-  the first pass's speed-up holds, the ECO, GDS and a whole `signoff run` of
-  about an hour are next.
+- IR drop. 2.89% on VSS and 2.75% on VDD against 2% in run 8, at the bank
+  macros on the east edge. The macro node reads 8 mV below the cells beside
+  it, which points at the macros' feed: their M4 rails meet only the core
+  grid's M5 straps, 5.4 um apart, one or two over each 8.36 um wide bank. The
+  cells beside them drop 1.5%, with the M9 straps 21.6 um apart and the last
+  one 7 to 11 um west of the east banks. Denser M5 straps over the macros
+  and M8 and M9 straps at half the pitch (no signal uses M8 or M9) are the
+  mends to try; neither has been run.
+- Thin hold in shift. rx_out meets hold in mode shift by 0.2 to 0.7 ps in
+  run 8, after the slow-corner pass that asks the outputs for 40 ps more.
+- The routing ECO (`flow/eco.tcl`) is not in use: it extracts and then writes
+  the database, which drops the router's patches, and its detailed route
+  needs about 37 GB. It needs the split that the SLVT-swap step now has.
+- Detailed routing needs up to 44 GB (run 8, 12 threads), near the
+  machine's 47 GB, and its first pass leaves about 38,000 violations, most of
+  them M2 end-of-line keep-outs. M2 and M3 carry two thirds of the wire while
+  M5 to M7 stay under 10% used: global-route layer adjustments that lift
+  wire off M2 and M3 have not been tried.
+- GDS stream. KLayout's DEF reader drops the end extension of a routed path
+  whose last segment is shorter than half its width; `flow/gds_wire_ends.py`
+  draws those segments again from the DEF. The repair holds for the patterns
+  it reads (no RECT, VIRTUAL, MASK, STYLE or TAPERRULE in a routed path) and
+  stops the flow on any other.
 - Placement regions. With regions for the real-time column and the tables,
   global placement did not converge (run 2a), so they are off
   (`FLOW_REGIONS = 0`) and the floorplan check does not hold the members to
@@ -173,18 +165,8 @@ so nothing else of size should run beside it.
   the parameter, so LANES 2 and 3 rest on the engine's own unit test.
 - One surviving mutant (the divider's remainder bit 48) is neither killed nor
   shown equivalent (ABALONE-DPD verification, Mutants).
-- CI takes about 50 minutes, over the 20 aimed at, since it runs the flow
+- CI takes about 30 minutes, over the 20 aimed at, since it runs the flow
   through placement.
-- `make signoff` has not been run end to end in one command. Run 6 ran its
-  steps one by one on the final database: the whole `signoff run`, the clock
-  report, the slack table, the design statistics and the gate-level runs.
-  At SS in mode func the clock report gives maximum insertion 417.1, 571.4,
-  518.2 and 221.6 ps and skew 143.5, 198.9, 102.2 and 6.0 ps for clk_core,
-  clk_half, clk_qtr and clk_rx; the latest and slowest sinks are the bank
-  and coefficient macros' clock pins (365.8 ps of slew at u_bank1's rclk).
-  The design statistics give 145,230 standard cells after routing, over the
-  104,000 limit that signoff holds the synthesized netlist to, and an SLVT
-  share of 18.3%.
 - In mode shift, with scan_en held at 1, OpenSTA passes no rising edge
   through the clock gates, so 5,828 gated registers go untimed in a session
   that holds it.
