@@ -179,7 +179,13 @@ def main(def_file, lef_files, lyt_file, gds_in, gds_out, top):
                 i += 1
             elif token in ("TAPERRULE", "STYLE", "MASK"):
                 fail("net %s: %s is not handled" % (net, token))
-            elif token in ("RECT", "VIRTUAL"):
+            elif token == "RECT":
+                # A patch rectangle beside the last point: drawn as it is by
+                # the reader, and no part of the path.
+                if tokens[i + 1] != "(" or tokens[i + 6] != ")":
+                    fail("net %s: unreadable RECT" % net)
+                i += 7
+            elif token == "VIRTUAL":
                 fail("net %s: %s is not handled" % (net, token))
             elif token == "(":
                 end = tokens.index(")", i)
@@ -261,7 +267,9 @@ def main(def_file, lef_files, lyt_file, gds_in, gds_out, top):
         index = layout.layer(*stream[layer])
         cell.shapes(index).insert(db.DBox(x0 * scale, y0 * scale, x1 * scale, y1 * scale))
         added[layer] = added.get(layer, 0) + 1
-    layout.write(gds_out)
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    layout.write(gds_out, options)
     print("gds_wire_ends: %d runs with a short end segment, %d rectangles added (%s), %s written"
           % (runs, len(shapes), ", ".join("%s %d" % item for item in sorted(added.items())) or "none",
              gds_out))

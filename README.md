@@ -154,9 +154,11 @@ so nothing else of size should run beside it.
   wire off M2 and M3 have not been tried.
 - GDS stream. KLayout's DEF reader drops the end extension of a routed path
   whose last segment is shorter than half its width; `flow/gds_wire_ends.py`
-  draws those segments again from the DEF. The repair holds for the patterns
-  it reads (no RECT, VIRTUAL, MASK, STYLE or TAPERRULE in a routed path) and
-  stops the flow on any other.
+  draws those segments again from the DEF. In run 8 the pattern came from
+  the wires that the ECO's extraction had reordered (22 reader warnings); on
+  run 9's DEF, written as the router left it, the reader warns of none and
+  the step adds nothing. It reads routed paths with points, vias, TAPER and
+  RECT patches, and stops the flow on VIRTUAL, MASK, STYLE or TAPERRULE.
 - Placement regions. With regions for the real-time column and the tables,
   global placement did not converge (run 2a), so they are off
   (`FLOW_REGIONS = 0`) and the floorplan check does not hold the members to
