@@ -20,7 +20,7 @@ run   stage      commit       WNS       TNS        hold WNS  overflow   DRC     
 6     sign-off   fada3de      -44.1     -393.9     -4.0      0          2 left    \-           r06_signoff_pass
 7     routing    07b1aa0      -11.5     \-         \-        0          stopped   \-           r07_second_signoff
 8     sign-off   fa3347a      +3.9      0          +0.7      0          42,724    18,541       r08_third_signoff
-9     routing    b2c5433      \-        \-         \-        0          \-         \-           \-
+9     sign-off   b2c5433      -17.0     -52.2      +7.0      0          0         18,503       r09_routed_clean
 ===== ========== ============ ========= ========== ========= ========== ========= ============ ======================
 
 Run 1a is LANES 1 and run 1b LANES 2, on the RTL of the working tree after
@@ -51,4 +51,7 @@ Run 9 takes run 8's synthesis through the stages of b2c5433: the upper
 capture macros 48 nm higher, the port buffers free at global route, the
 SLVT-swap ECO on an unextracted database and the lost wire ends drawn again
 in the GDS. Its global route had no overflow (M2 47.0%, M3 43.7% used) and
--28.1 ps of setup at the flow's 20 ps margin on 47 endpoints.
+-28.1 ps of setup at the flow's 20 ps margin on 47 endpoints. Its slack is
+the whole ``signoff run``'s (setup in func at SS; hold at FF on registers in
+both modes), its DRC count sign-off's routing check (0) and its area the cell
+area that sign-off reports.

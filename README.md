@@ -24,53 +24,54 @@ are in `doc/`.
 
 ## Targets and results
 
-Figures come from the runs in `runs/`, each with its record there. Run 8 is
-the first from the synthesis that keeps equal registers apart, built with the
-stages of commit fa3347a, and the first with `make signoff` run end to end in
-one command: the whole `signoff run` in both modes and our own scripts.
-Sign-off times one corner a session, on parasitics extracted from the final
-layout; the macros' views are typical only.
+Figures come from the runs in `runs/`, each with its record there. Run 9 is
+the latest: run 8's synthesis (the one that keeps equal registers apart)
+through the stages of commit b2c5433, with a whole `signoff run` in both modes
+and our own scripts. Run 8, the stages of fa3347a, was the first with
+`make signoff` run end to end in one command. Sign-off times one corner a
+session, on parasitics extracted from the final layout; the macros' views are
+typical only.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| period, clk_core, SS | 889 ps | setup met: +3.9 ps in func at SS (u_cordic vector_stage[1]), +233.4 at TT, +270.6 at FF | run 8, signoff slack |
-| hold, SS and FF, both modes | 0 ps | met: registers +27.1 ps at SS and +5.6 at FF in both modes; rx_out in shift +0.6, +0.2 and +0.7 ps at SS, TT and FF | run 8, signoff slack |
-| insertion delay, SS | 350 ps clk_core and clk_rx, 420 ps clk_half and clk_qtr | maximum 388.8, 469.4, 505.5 and 232.0 ps (clk_core, clk_half, clk_qtr, clk_rx), mean 288.9, 389.3, 443.8 and 227.0: missed | run 8, `scripts/clock_report.tcl`, func |
-| skew within a clock | 80 ps | 111.3, 99.3, 94.1 and 11.4 ps at SS: missed but for clk_rx | run 8, clock report |
-| crossing pairs | within 80 ps, aim 40 | core to half 90.5 ps, half to core 109.6, core to qtr 87.1, qtr to core 185.2 (1,897 of 1,898 pairs over 80) at SS in func: missed | run 8, clock report |
-| worst slack between clk_core, clk_half, clk_qtr | met | every direction met at SS and FF; least core to half setup at SS, +18.7 ps | run 8, `scripts/slack_table.tcl` |
+| period, clk_core, SS | 889 ps | setup -17.0 ps in func at SS on 5 of 24,005 endpoints (u_cordic directions[8] to the phasor's stage 4), +198.2 at TT, +267.6 at FF; run 8 met it at +3.9 ps | run 9, signoff slack |
+| hold, SS and FF, both modes | 0 ps | met: registers +26.8 ps at SS and +7.0 at FF in both modes; rx_out in shift +13.8 and +7.4 ps at SS and FF | run 9, signoff slack |
+| insertion delay, SS | 350 ps clk_core and clk_rx, 420 ps clk_half and clk_qtr | maximum 362.5, 462.9, 513.7 and 221.7 ps (clk_core, clk_half, clk_qtr, clk_rx), mean 279.3, 386.6, 426.8 and 219.6: missed but for clk_rx | run 9, `scripts/clock_report.tcl`, func |
+| skew within a clock | 80 ps | 103.6, 98.3, 103.7 and 5.1 ps at SS (60.3, 65.4, 76.0 and 5.8 at FF): missed at SS but for clk_rx | run 9, clock report |
+| crossing pairs | within 80 ps, aim 40 | at SS in func: core to half 96.1 ps, half to core 115.3, core to qtr 95.9, qtr to core 161.3 (1,897 of 1,898 over 80); at FF the first three meet 80 ps and qtr to core reaches 97.2: missed | run 9, clock report |
+| worst slack between clk_core, clk_half, clk_qtr | met | every direction met at SS and FF; least core to half setup at SS, +62.9 ps, and qtr to core hold at FF, +53.3 ps | run 9, `scripts/slack_table.tcl` |
 | latency | at most 22 clk_core cycles | 18, equal for the envelope | signoff bench |
 | correlation throughput | corr_cycles_per_sample x mac_lanes / 2 at most 210 | 377 x 1 / 2 = 188.5 | signoff bench |
-| cells | about 52,000 placed (estimate); the limit is 104,000 and synthesis may hold 1.5 times that | 130,569 synthesized (signoff size passes), 144,522 placed after routing | run 8 |
-| starting utilization | 53% | 53.2% | run 8, `scripts/design_stats.tcl` |
-| SLVT share | at most 35% of cells | 18.1% after routing | run 8, design statistics |
-| die | | 278.27 x 140.135 um, 38,995 um2 | run 8, signoff |
-| power | | 98.4 mW at SS on the workload, 49.1 mW of it the macros' | run 8, signoff power |
-| IR drop | 2% a rail | 2.89% VSS, 2.75% VDD at the east bank macros: missed | run 8, signoff ir |
-| coverage | 90% of lines and branches | 99.3% and 98.8% | signoff coverage, run 8 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff mutants, run 8 |
-| routing | no overflow, no DRC violation | global route overflow 0; 42,724 rule violations in the final database, from patches that the ECO's extraction dropped (mended since) | run 8, signoff routing |
-| DRC, LVS | clean | drc: 32,423 markers in 84 of 420 windows, same cause, and 20 wire ends lost in the GDS; lvs: only those 20 wire ends | run 8, signoff drc and lvs |
+| cells | about 52,000 placed (estimate); the limit is 104,000 and synthesis may hold 1.5 times that | 130,569 synthesized (signoff size passes), 143,849 placed after routing | run 9 |
+| starting utilization | 53% | 53.2% | run 9, `scripts/design_stats.tcl` |
+| SLVT share | at most 35% of cells | 18.8% after routing | run 9, design statistics |
+| die | | 278.27 x 140.135 um, 38,995 um2 | run 9, signoff |
+| power | | 98.9 mW at SS on the workload, 49.1 mW of it the macros' | run 9, signoff power |
+| IR drop | 2% a rail | 2.90% VSS, 2.76% VDD at the east bank macros: missed | run 9, signoff ir |
+| coverage | 90% of lines and branches | 99.3% and 98.8% | signoff coverage, run 9 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff mutants, run 9 |
+| routing | no overflow, no DRC violation | global route overflow 0; the detailed router ends with 0 violations, and sign-off's routing check finds none | run 9 |
+| DRC, LVS | clean | signoff drc passes (84 of 420 windows) and signoff lvs passes | run 9 |
+| antenna | | not judged: the kit has no antenna rules (signoff antenna N/A) | run 9 |
 
 ## State
 
 The block is not signed off. The flow runs from the RTL to GDS: synthesis,
 floorplan, placement with scan stitched by location, clock trees with our own
 root, balance and crossing-pad stages, hold repair in both modes before and
-after the pads, routing, an SLVT-swap ECO and fill. The RTL is frozen (below).
+after the pads, routing, an SLVT-swap ECO and fill.
 
-Run 8 met timing in every mode and corner, and passed the checks of the
-netlists (rtl, equiv, structure), gate-level simulation, the grid's
-connections, electrical limits, clock-pin slew and port skew, power,
-crossings, placement and macros. Its final database failed routing and DRC
-because the ECO had written its database after an extraction, which dropped
-the router's 236,717 patch rectangles, and LVS on 20 wire ends that the GDS
-stream lost; the two M4 spacings at the stacked capture macros remained as in
-runs 5 to 7; and the static drop at the bank macros is 2.89% against 2%. The
-first three are mended in the flow (commit b2c5433): the ECO makes its swaps
-on an unextracted database, the final stage draws the lost wire ends again,
-and the upper capture macros stand 48 nm higher. Run 9 routes the design
-with them. Each miss stands in `signoff/pending` with its figure.
+Run 9's final database routes clean and passes DRC, LVS, the netlist checks
+(rtl, equiv, structure), gate-level simulation, electrical limits, power and
+hold in every mode and corner. Three items miss, each a row in
+`signoff/pending` with its figure: setup in func at SS by 17.0 ps on five
+endpoints, one clock pin at 78.1 ps of slew at TT, and the static drop of
+2.90% at the bank macros against 2%. Run 8, with the stages before commit
+b2c5433, met setup (+3.9 ps) and clock slew but lost the router's patches in
+its ECO and so failed routing and DRC; run 9's change to the global-route
+repair (buffer removal off, so that the port buffers survive without
+dont_touch) cost the setup margin on a buffer chain that run 8's repair had
+removed. What is to be tried next is in the open items.
 
 RTL freeze: the RTL (`rtl/`) is frozen at commit 5feb3c7, unchanged since.
 Coverage reached 99.3% of lines and 98.8% of branches on it. A later change
@@ -128,28 +129,41 @@ so nothing else of size should run beside it.
   insertion, skew and crossing-pair targets are missed. Meeting the 80 ps
   pair target and the ceilings together needs divided trees about 90 ps
   shallower than clk_core's, or a faster clk_core tree with a delay at its
-  root; neither has been built. Sign-off's own clock checks (port skew,
-  clock-pin slew) and every crossing's slack pass.
+  root; neither has been built. Sign-off's port-skew items and every
+  crossing's slack pass (run 9).
 - Crossing pairs. The pads cover only clk_core registers that launch into a
   divided clock. The registers that capture from one, the active table above
   all, keep the whole gap, since a pad there would cut the real-time path's
   setup.
-- IR drop. 2.89% on VSS and 2.75% on VDD against 2% in run 8, at the bank
-  macros on the east edge. The macro node reads 8 mV below the cells beside
-  it, which points at the macros' feed: their M4 rails meet only the core
+- Setup in func at SS, -17.0 ps on 5 endpoints in run 9: the launching
+  register u_cordic/directions[8] is clocked 39 ps after its captures, every
+  cell on the path is SLVT, and its fan-out passes six buffers in a row.
+  Run 9's global-route repair ran with buffer removal off, since with the
+  port buffers held by dont_touch repair_design stopped (RSZ-3006) on the net
+  into the buffer on scan_out[0]; run 8's repair could remove buffers and met
+  setup. To try: hold the port buffers by dont_touch on their nets, and let
+  the repair remove buffers again.
+- Clock-pin slew at TT: 78.1 ps against 60 on one pin in run 9,
+  u_corr/g_lane[0].u_sched/addr[4] (run 8: 41.5 ps at the worst pin). Not
+  yet analysed.
+- IR drop. 2.90% on VSS and 2.76% on VDD against 2% in run 9 (2.89% and
+  2.75% in run 8), at the bank macros on the east edge. The macro node
+  reads 8 mV below the cells beside it, which points at the macros' feed: their M4 rails meet only the core
   grid's M5 straps, 5.4 um apart, one or two over each 8.36 um wide bank. The
   cells beside them drop 1.5%, with the M9 straps 21.6 um apart and the last
   one 7 to 11 um west of the east banks. Denser M5 straps over the macros
   and M8 and M9 straps at half the pitch (no signal uses M8 or M9) are the
   mends to try; neither has been run.
-- Thin hold in shift. rx_out meets hold in mode shift by 0.2 to 0.7 ps in
-  run 8, after the slow-corner pass that asks the outputs for 40 ps more.
+- Hold margins. rx_out meets hold in mode shift by 7.4 ps at FF in run 9
+  (0.2 ps at TT in run 8), after the slow-corner pass that asks the outputs
+  for 40 ps more; registers meet hold at FF by 7.0 ps.
 - The routing ECO (`flow/eco.tcl`) is not in use: it extracts and then writes
   the database, which drops the router's patches, and its detailed route
   needs about 37 GB. It needs the split that the SLVT-swap step now has.
-- Detailed routing needs up to 44 GB (run 8, 12 threads), near the
-  machine's 47 GB, and its first pass leaves about 38,000 violations, most of
-  them M2 end-of-line keep-outs. M2 and M3 carry two thirds of the wire while
+- Detailed routing needs up to 44 GB (run 8, 12 threads; 41.7 GB in run 9),
+  near the machine's 47 GB, and its first pass leaves about 37,000
+  violations, most of them M2 end-of-line keep-outs; run 9 converged to 0 in
+  seven passes (63 minutes). M2 and M3 carry two thirds of the wire while
   M5 to M7 stay under 10% used: global-route layer adjustments that lift
   wire off M2 and M3 have not been tried.
 - GDS stream. KLayout's DEF reader drops the end extension of a routed path
