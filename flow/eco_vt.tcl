@@ -35,13 +35,6 @@ set db [ord::get_db]
 # extraction and sign-off's.
 set margin 10.0
 
-proc slvt_twin {master_name} {
-    if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master_name -> stem]} {
-        return [[ord::get_db] findMaster ${stem}SL]
-    }
-    return NULL
-}
-
 # Each swap is listed with the cell's old master, for the hold guard.
 set swap_list [open $::env(RESULTS_DIR)/[file rootname $::env(ABALONE_ECO_OUT)].swaps w]
 set swapped 0

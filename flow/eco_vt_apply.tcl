@@ -9,9 +9,9 @@
 # ABALONE_ECO_IN and ABALONE_ECO_OUT: the databases; ABALONE_ECO_SWAPS: the
 # list (instance and old master on each line), all under the results folder.
 
+source $::env(ABALONE_FLOW)/eco_extract.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABALONE_ECO_IN)
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 set handle [open $::env(RESULTS_DIR)/$::env(ABALONE_ECO_SWAPS)]
 set lines [split [read $handle] "\n"]
@@ -30,12 +30,9 @@ foreach line $lines {
     if {[[$inst getMaster] getName] ne $original} {
         error "eco_vt_apply: $name is [[$inst getMaster] getName], the list says $original"
     }
-    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $original -> stem]} {
-        error "eco_vt_apply: $original has no SLVT twin"
-    }
-    set twin [$db findMaster ${stem}SL]
+    set twin [slvt_twin $original]
     if {$twin eq "NULL"} {
-        error "eco_vt_apply: no master ${stem}SL"
+        error "eco_vt_apply: $original has no SLVT twin"
     }
     $inst swapMaster $twin
     incr swapped

@@ -247,7 +247,11 @@ proc check_macros {plan} {
         }
     }
     result "macro halos" [expr {$intruders == 0}] "$intruders cells within $halo um of a macro"
-    check_macro_spacing
+    set macros {}
+    foreach name [dict keys $boxes] {
+        lappend macros [$block findInst $name]
+    }
+    check_macro_spacing $macros
     return [dict values $boxes]
 }
 
@@ -276,7 +280,7 @@ proc macro_shapes {inst kind} {
     foreach shape $geometry {
         set layer [$shape getTechLayer]
         if {$layer eq "NULL"} continue
-        lassign [list [plan_um [$shape xMin]] [plan_um [$shape yMin]] [plan_um [$shape xMax]] [plan_um [$shape yMax]]] x0 y0 x1 y1
+        lassign [box_um $shape] x0 y0 x1 y1
         if {$orient in {MY R180}} {
             lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
         }
@@ -293,15 +297,10 @@ proc macro_shapes {inst kind} {
 # for M4 and M5 want 72 nm beside metal wider than 24 nm (M6: wider than 32),
 # and a macro's obstruction is such metal; the detailed router cannot mend a
 # pin that is too close. A pin on another layer is not measured and fails.
-proc check_macro_spacing {} {
+# The macros are the plan's, which the macro count holds to the database's.
+proc check_macro_spacing {macros} {
     set wide_spacing {M4 0.072 M5 0.072 M6 0.072}
     set unmeasured 0
-    set macros {}
-    foreach inst [[plan_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend macros $inst
-        }
-    }
     set closest ""
     set worst 1e9
     set pairs 0
