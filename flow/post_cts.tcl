@@ -81,6 +81,63 @@ foreach entry $::abalone_detached {
     puts "post_cts: $inst_name/$pin_name on [$best getName], driver [expr {$best_distance / 1000.0}] um away"
 }
 
+# Registers left on a trunk
+# The tree builder can leave a register on a net that drives the next level's
+# buffers. Run 9 had one, u_corr/g_lane[0].u_sched/addr[4], on a level-4 net of
+# the clk_half register tree 50 um from its driver: 78 ps of clock slew at TT,
+# against 60. Such a register goes to the leaf of its own tree whose driver
+# stands nearest it.
+proc stray_sinks {block max_um} {
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clkbuf_leaf_(?:\d+_)+(.+)$} [$inst getName] -> root]} {
+            dict lappend leaves $root $inst
+        }
+    }
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {![regexp {^clkbuf_(?:\d+_)+(.+)$} [[$driver getInst] getName] -> root]} continue
+        set buffers 0
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match clkbuf_* [$inst getName]]} {
+                incr buffers
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]
+                      && ![string match ICG* [[$inst getMaster] getName]]} {
+                lappend sinks $iterm
+            }
+        }
+        if {!$buffers || ![dict exists $leaves $root]} continue
+        lassign [[$driver getInst] getLocation] dx dy
+        foreach iterm $sinks {
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+            if {$distance <= $max_um} continue
+            set best ""
+            foreach leaf [dict get $leaves $root] {
+                lassign [$leaf getLocation] lx ly
+                set d [expr {abs($x - $lx) + abs($y - $ly)}]
+                if {$best eq "" || $d < $best_d} {
+                    set best $leaf
+                    set best_d $d
+                }
+            }
+            set leaf_net [[$best findITerm Y] getNet]
+            $iterm disconnect
+            $iterm connect $leaf_net
+            incr moved
+            puts "post_cts: [[$iterm getInst] getName] from trunk [$net getName] ([format %.1f $distance] um) to leaf [$leaf_net getName] ([format %.1f [expr {$best_d / double($dbu)}]] um)"
+        }
+    }
+    return $moved
+}
+puts "post_cts: [stray_sinks $block 15.0] registers moved from trunk nets to leaves"
+
 # Each macro's clock pins get a buffer of their own beside them, on the leaf
 # just chosen (macro_clocks.tcl). Run 6 had none: 400 ps of slew at u_bank1's
 # rclk after the tree.

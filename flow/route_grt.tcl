@@ -11,12 +11,15 @@ set ::env(CAP_MARGIN) 10
 puts "route_grt: global-route repair margins setup $::env(SETUP_SLACK_MARGIN) ps, slew $::env(SLEW_MARGIN)%, capacitance $::env(CAP_MARGIN)%"
 
 # The pads stage holds the buffers on the ports with dont_touch, so that the
-# repair here cannot remove them. repair_design then stops with RSZ-3006 when
-# it wants to buffer the net into such a buffer (run 9: port_net_0, the long
-# wire from the end of scan chain 0 to the buffer on scan_out[0]). The port
-# buffers are released here, and the repair is told not to remove buffers.
-set ::env(SKIP_BUFFER_REMOVAL) 1
-set released 0
+# repair here cannot remove them. repair_design stops with RSZ-3006 when it
+# wants to buffer the net into such a buffer (run 9: port_net_0, the long wire
+# from the end of scan chain 0 to the buffer on scan_out[0]). So the port
+# buffers are released for repair_design, and held again before repair_timing,
+# which may then remove other buffers. Run 9 kept buffer removal off instead,
+# and its setup missed by 17 ps on a path through six buffers that run 8's
+# repair, with removal on, had taken out.
+set ::env(SKIP_BUFFER_REMOVAL) 0
+set ::abalone_port_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getName] in {clk_core clk_rx scan_clk}} continue
     set net [$bterm getNet]
@@ -25,8 +28,31 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         set inst [$iterm getInst]
         if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
             $inst setDoNotTouch 0
-            incr released
+            lappend ::abalone_port_buffers [$inst getName]
         }
     }
 }
-puts "route_grt: $released port buffers released from dont_touch; buffer removal off"
+puts "route_grt: [llength $::abalone_port_buffers] port buffers released from dont_touch for repair_design"
+if {[llength $::abalone_port_buffers] == 0} {
+    error "route_grt: no port buffer held by dont_touch; the pads stage should have set it"
+}
+
+# The flow calls repair_timing_helper once, after repair_design.
+if {[info procs ::abalone_repair_timing_helper] eq ""} {
+    rename ::repair_timing_helper ::abalone_repair_timing_helper
+}
+proc ::repair_timing_helper {args} {
+    set block [ord::get_db_block]
+    set held 0
+    foreach name $::abalone_port_buffers {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            puts "route_grt: WARNING port buffer $name is gone after repair_design"
+            continue
+        }
+        $inst setDoNotTouch 1
+        incr held
+    }
+    puts "route_grt: $held port buffers held by dont_touch again for repair_timing, buffer removal on"
+    ::abalone_repair_timing_helper {*}$args
+}
