@@ -141,7 +141,7 @@ Findings
        in mode shift meets hold at SS, TT and FF in run 8 (registers +27.1,
        +14.8 and +5.6 ps, the rx_out ports +0.6, +0.2 and +0.7 ps) and in
        run 9 (registers +26.8, +15.1 and +7.0, rx_out +13.8, +10.3 and
-       +7.4). The
+       +7.4), and in run 12a (+13.6, +10.5 and +5.4 at worst). The
        listing of min-delay paths into the active table after CTS has not
        been written
    * - R9
@@ -275,10 +275,9 @@ them as follows.
      - The macros draw about 46 mA at 0.63 V, and the logic's share and the
        strap pitch come from the first drop analysis (Power grid).
      - signoff ir on the first routed run
-     - open: signoff ir gives 2.90% on VSS and 2.76% on VDD against 2% in
-       run 9 (2.89% and 2.75% in run 8), worst at the east bank macros; the
-       macros sit 8 mV below the cells beside them, and the M9 straps stand
-       21.6 um apart
+     - passed: signoff ir gives 1.42% on VSS and 1.57% on VDD in run 12a,
+       worst at u_bank1, with the M8 and M9 straps 10.8 um apart (run 9,
+       with them 21.6 um apart: 2.90% and 2.76%)
    * - R21
      - SLVT share
      - At most 35% of placed cells, counted on the synthesized, placed and

@@ -21,6 +21,10 @@ run   stage      commit       WNS       TNS        hold WNS  overflow   DRC     
 7     routing    07b1aa0      -11.5     \-         \-        0          stopped   \-           r07_second_signoff
 8     sign-off   fa3347a      +3.9      0          +0.7      0          42,724    18,541       r08_third_signoff
 9     sign-off   b2c5433      -17.0     -52.2      +7.0      0          0         18,503       r09_routed_clean
+10    final      28a3407      -15.8     -54.6      +28.6     0          0         \-           r12_half_pitch_grid
+11    global rt. 28a3407+     stopped   \-         \-        \-         \-        \-           r12_half_pitch_grid
+12a   sign-off   28a3407      -15.8     -54.6      +5.4      0          0         18,498       r12_half_pitch_grid
+12b   global rt. 28a3407+     failed    \-         \-        \-         \-        \-           r12_half_pitch_grid
 ===== ========== ============ ========= ========== ========= ========== ========= ============ ======================
 
 Run 1a is LANES 1 and run 1b LANES 2, on the RTL of the working tree after
@@ -54,4 +58,17 @@ in the GDS. Its global route had no overflow (M2 47.0%, M3 43.7% used) and
 -28.1 ps of setup at the flow's 20 ps margin on 47 endpoints. Its slack is
 the whole ``signoff run``'s (setup in func at SS; hold at FF on registers in
 both modes), its DRC count sign-off's routing check (0) and its area the cell
+area that sign-off reports.
+
+Run 10 takes run 9's synthesis through the stages of 28a3407: the M8 and M9
+straps at half their pitch, registers moved off the tree's trunk nets, and
+buffer removal back on in the global-route repair. Its slack is the ECO's own
+extraction at SS (hold at SS), and the machine was shut down before its
+sign-off finished. Runs 11 and 12b are working trees on top of 28a3407 that
+tried a step moving late-launching registers to earlier leaves at global
+route; run 11 was stopped by the machine's shutdown and run 12b by EST-0104
+in repair_timing. Run 12a repeats run 10 on a new machine from a clean
+build, to the same global route, routing and ECO figures; its slack is the
+whole ``signoff run``'s (setup in func at SS; hold at FF on registers in both
+modes), its DRC count sign-off's routing check (0) and its area the cell
 area that sign-off reports.

@@ -24,9 +24,9 @@ are in `doc/`.
 
 ## Targets and results
 
-Figures come from the runs in `runs/`, each with its record there. Run 9 is
+Figures come from the runs in `runs/`, each with its record there. Run 12a is
 the latest: run 8's synthesis (the one that keeps equal registers apart)
-through the stages of commit b2c5433, with a whole `signoff run` in both modes
+through the stages of commit 28a3407, with a whole `signoff run` in both modes
 and our own scripts. Run 8, the stages of fa3347a, was the first with
 `make signoff` run end to end in one command. Sign-off times one corner a
 session, on parasitics extracted from the final layout; the macros' views are
@@ -34,25 +34,27 @@ typical only.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| period, clk_core, SS | 889 ps | setup -17.0 ps in func at SS on 5 of 24,005 endpoints (u_cordic directions[8] to the phasor's stage 4), +198.2 at TT, +267.6 at FF; run 8 met it at +3.9 ps | run 9, signoff slack |
-| hold, SS and FF, both modes | 0 ps | met: registers +26.8 ps at SS and +7.0 at FF in both modes; rx_out in shift +13.8 and +7.4 ps at SS and FF | run 9, signoff slack |
-| insertion delay, SS | 350 ps clk_core and clk_rx, 420 ps clk_half and clk_qtr | maximum 362.5, 462.9, 513.7 and 221.7 ps (clk_core, clk_half, clk_qtr, clk_rx), mean 279.3, 386.6, 426.8 and 219.6: missed but for clk_rx | run 9, `scripts/clock_report.tcl`, func |
-| skew within a clock | 80 ps | 103.6, 98.3, 103.7 and 5.1 ps at SS (60.3, 65.4, 76.0 and 5.8 at FF): missed at SS but for clk_rx | run 9, clock report |
-| crossing pairs | within 80 ps, aim 40 | at SS in func: core to half 96.1 ps, half to core 115.3, core to qtr 95.9, qtr to core 161.3 (1,897 of 1,898 over 80); at FF the first three meet 80 ps and qtr to core reaches 97.2: missed | run 9, clock report |
-| worst slack between clk_core, clk_half, clk_qtr | met | every direction met at SS and FF; least core to half setup at SS, +62.9 ps, and qtr to core hold at FF, +53.3 ps | run 9, `scripts/slack_table.tcl` |
+| period, clk_core, SS | 889 ps | setup -15.8 ps in func at SS on 5 of 24,005 endpoints (u_cordic directions[8] to the phasor's stage 4), +140.3 at TT, +183.5 at FF; run 8 met it at +3.9 ps | run 12a, signoff slack |
+| hold, SS and FF, both modes | 0 ps | met: +28.6, +15.2 and +5.4 ps at SS, TT and FF in func; +13.6, +10.5 and +5.4 ps in shift | run 12a, signoff slack |
+| insertion delay, SS | 350 ps clk_core and clk_rx, 420 ps clk_half and clk_qtr | maximum 362.2, 453.9, 512.2 and 220.7 ps (clk_core, clk_half, clk_qtr, clk_rx), mean 279.6, 386.7, 427.0 and 218.3: missed but for clk_rx; at FF all met (229.4, 287.8, 330.5, 153.6) | run 12a, `scripts/clock_report.tcl`, func |
+| skew within a clock | 80 ps | 102.9, 81.4, 101.2 and 4.8 ps at SS (59.9, 55.8, 74.1 and 5.9 at FF): missed at SS but for clk_rx | run 12a, clock report |
+| crossing pairs | within 80 ps, aim 40 | at SS in func: core to half 95.4 ps, half to core 116.6, core to qtr 97.2, qtr to core 161.9 (1,897 of 1,898 over 80); at FF the first three meet 80 ps (56.2, 65.1, 57.5) and qtr to core reaches 96.3: missed | run 12a, clock report |
+| clock-pin slew, TT | 60 ps | 39.1 ps at the worst pin: met (run 9: 78.1 ps at a register left on a trunk net) | run 12a, signoff clocks |
+| gate-level simulation | | the synthesized netlist passes with all four initial states; the final netlist fails every test with one of them (seed2) at 31 ns: missed | run 12a, signoff gatesim |
+| worst slack between clk_core, clk_half, clk_qtr | met | every direction met at SS and FF; least core to half setup at SS, +63.4 ps at u_cap_fb1's wd_in[12], and qtr to core hold at FF, +52.9 ps | run 12a, `scripts/slack_table.tcl` |
 | latency | at most 22 clk_core cycles | 18, equal for the envelope | signoff bench |
 | correlation throughput | corr_cycles_per_sample x mac_lanes / 2 at most 210 | 377 x 1 / 2 = 188.5 | signoff bench |
-| cells | about 52,000 placed (estimate); the limit is 104,000 and synthesis may hold 1.5 times that | 130,569 synthesized (signoff size passes), 143,849 placed after routing | run 9 |
-| starting utilization | 53% | 53.2% | run 9, `scripts/design_stats.tcl` |
-| SLVT share | at most 35% of cells | 18.8% after routing | run 9, design statistics |
-| die | | 278.27 x 140.135 um, 38,995 um2 | run 9, signoff |
-| power | | 98.9 mW at SS on the workload, 49.1 mW of it the macros' | run 9, signoff power |
-| IR drop | 2% a rail | 2.90% VSS, 2.76% VDD at the east bank macros: missed | run 9, signoff ir |
-| coverage | 90% of lines and branches | 99.3% and 98.8% | signoff coverage, run 9 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff mutants, run 9 |
-| routing | no overflow, no DRC violation | global route overflow 0; the detailed router ends with 0 violations, and sign-off's routing check finds none | run 9 |
-| DRC, LVS | clean | signoff drc passes (84 of 420 windows) and signoff lvs passes | run 9 |
-| antenna | | not judged: the kit has no antenna rules (signoff antenna N/A) | run 9 |
+| cells | about 52,000 placed (estimate); the limit is 104,000 and synthesis may hold 1.5 times that | 130,569 synthesized (signoff size passes), 143,772 placed after routing | run 12a |
+| starting utilization | 53% | 53.2% | run 12a, `scripts/design_stats.tcl` |
+| SLVT share | at most 35% of cells | 18.8% after routing (27,069 of 143,772) | run 12a, design statistics |
+| die | | 278.27 x 140.135 um, 38,995 um2 | run 12a, signoff |
+| power | | 98.9 mW at SS on the workload, 49.1 mW of it the macros' | run 12a, signoff power |
+| IR drop | 2% a rail | 1.42% VSS (8.96 mV), 1.57% VDD (9.89 mV), worst at u_bank1: met (run 9, with the M8 and M9 straps twice as far apart: 2.90% and 2.76%) | run 12a, signoff ir |
+| coverage | 90% of lines and branches | 99.3% and 98.8% | signoff coverage, run 12a |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff mutants, run 12a |
+| routing | no overflow, no DRC violation | global route overflow 0; the detailed router ends with 0 violations, and sign-off's routing check finds none | run 12a |
+| DRC, LVS | clean | signoff drc passes (84 of 420 windows) and signoff lvs passes | run 12a |
+| antenna | | not judged: the kit has no antenna rules (signoff antenna N/A) | run 12a |
 
 ## State
 
@@ -61,17 +63,16 @@ floorplan, placement with scan stitched by location, clock trees with our own
 root, balance and crossing-pad stages, hold repair in both modes before and
 after the pads, routing, an SLVT-swap ECO and fill.
 
-Run 9's final database routes clean and passes DRC, LVS, the netlist checks
-(rtl, equiv, structure), gate-level simulation, electrical limits, power and
-hold in every mode and corner. Three items miss, each a row in
-`signoff/pending` with its figure: setup in func at SS by 17.0 ps on five
-endpoints, one clock pin at 78.1 ps of slew at TT, and the static drop of
-2.90% at the bank macros against 2%. Run 8, with the stages before commit
-b2c5433, met setup (+3.9 ps) and clock slew but lost the router's patches in
-its ECO and so failed routing and DRC; run 9's change to the global-route
-repair (buffer removal off, so that the port buffers survive without
-dont_touch) cost the setup margin on a buffer chain that run 8's repair had
-removed. What is to be tried next is in the open items.
+Run 12a's final database routes clean and passes DRC, LVS, the netlist
+checks (rtl, equiv, structure), electrical limits, power, IR drop (1.57% at
+worst), clock-pin slew (39.1 ps) and hold in every mode and corner. Two
+items miss, each a row in `signoff/pending` with its figure: setup in func
+at SS by 15.8 ps on five endpoints, and the bench on the final netlist with
+one of gatesim's four initial states. Against run 9, the M8 and M9 straps at
+half their pitch brought the drop under 2%, and moving registers off the
+trunk nets of the tree brought the clock-pin slew under 60 ps; turning
+buffer removal back on at global route did not recover the setup that run 8
+had. What is to be tried next is in the open items.
 
 RTL freeze: the RTL (`rtl/`) is frozen at commit 5feb3c7, unchanged since.
 Coverage reached 99.3% of lines and 98.8% of branches on it. A later change
@@ -123,45 +124,59 @@ so nothing else of size should run beside it.
   builder and the solver about 12,000 each. LANES is 1, the count nearest the
   estimate. The RTL was frozen without an area rework.
 - Divided trees. The divider flops sit on the clk_core root ahead of its
-  tree (33.5 ps at SS in run 8), but clk_half and clk_qtr then get trees as
-  deep as clk_core's, so their means end 100 and 155 ps after clk_core's
-  (288.9, 389.3 and 443.8 ps at SS after routing in run 8), and the
-  insertion, skew and crossing-pair targets are missed. Meeting the 80 ps
-  pair target and the ceilings together needs divided trees about 90 ps
-  shallower than clk_core's, or a faster clk_core tree with a delay at its
-  root; neither has been built. Sign-off's port-skew items and every
-  crossing's slack pass (run 9).
+  tree (34.2 ps at SS in run 12a), but clk_half and clk_qtr then get trees as deep as clk_core's, so
+  their means end 107 and 147 ps after clk_core's (279.6, 386.7 and 427.0 ps
+  at SS after routing in run 12a), and the insertion, skew and
+  crossing-pair targets are missed. On run 9's tree at SS with estimated
+  wires, the divided roots stand near 188 ps (the divider's CLK to QN 70 ps, the inverter, the
+  BUFx4 after it, the AO22 mux and the BUFx16f root buffer), and the trees
+  below them take 200 to 225 ps. The latest sinks are the macros: each
+  macro's own clock buffer (a BUFx12 into 25 to 50 fF) adds about 50 ps,
+  so u_coef's clk (512.2 ps) and u_bank3's rclk (453.9 ps) set clk_qtr's
+  and clk_half's insertion. Moving those buffers one level up by hand on
+  run 9's tree, timed on estimated wires, took clk_half's skew from 96.3 to
+  71.9 ps and clk_qtr's from 106.8 to 70.5; it was not built into the
+  flow. Meeting the 80 ps pair target and the ceilings together needs
+  divided trees about 70 to 90 ps shallower than clk_core's, or a faster
+  clk_core tree with a delay at its root; neither has been built.
+  Sign-off's port-skew items and every crossing's slack pass (run 12a).
 - Crossing pairs. The pads cover only clk_core registers that launch into a
   divided clock. The registers that capture from one, the active table above
   all, keep the whole gap, since a pad there would cut the real-time path's
   setup.
-- Setup in func at SS, -17.0 ps on 5 endpoints in run 9: the launching
-  register u_cordic/directions[8] is clocked 39 ps after its captures, every
-  cell on the path is SLVT, and its fan-out passes six buffers in a row.
-  Run 9's global-route repair ran with buffer removal off, since with the
-  port buffers held by dont_touch repair_design stopped (RSZ-3006) on the net
-  into the buffer on scan_out[0]; run 8's repair could remove buffers and met
-  setup. To try: hold the port buffers by dont_touch on their nets, and let
-  the repair remove buffers again.
-- Clock-pin slew at TT: 78.1 ps against 60 on one pin in run 9,
-  u_corr/g_lane[0].u_sched/addr[4] (run 8: 41.5 ps at the worst pin). Not
-  yet analysed.
-- IR drop. 2.90% on VSS and 2.76% on VDD against 2% in run 9 (2.89% and
-  2.75% in run 8), at the bank macros on the east edge. The macro node
-  reads 8 mV below the cells beside it, which points at the macros' feed: their M4 rails meet only the core
-  grid's M5 straps, 5.4 um apart, one or two over each 8.36 um wide bank. The
-  cells beside them drop 1.5%, with the M9 straps 21.6 um apart and the last
-  one 7 to 11 um west of the east banks. Denser M5 straps over the macros
-  and M8 and M9 straps at half the pitch (no signal uses M8 or M9) are the
-  mends to try; neither has been run.
-- Hold margins. rx_out meets hold in mode shift by 7.4 ps at FF in run 9
-  (0.2 ps at TT in run 8), after the slow-corner pass that asks the outputs
-  for 40 ps more; registers meet hold at FF by 7.0 ps.
+- Setup in func at SS, TBDSETUP in run 12a: the launching register
+  u_cordic/directions[8] is clocked about 40 ps after its captures
+  (px_out[13] to [17] of the phasor's stage 4), every cell on the path is
+  SLVT, and the path has 29 cells. The two clocks part right below
+  clkbuf_0_core_clk_regs, and every stage of the launch's branch is the
+  slower of its pair (the record of run 12). Buffer removal at
+  global route, back on since 28a3407, removed one buffer and did not move
+  this path; the repair there stayed at -28.1 ps on it for its whole run.
+  A step that moves late-launching registers to an earlier leaf of their
+  own tree within 40 um was tried twice (runs 11 and 12b): it moved 9 and
+  10 other registers and found no earlier leaf near directions[8], and run
+  12b's form, after repair_design, stopped repair_timing with EST-0104. It
+  is not in the flow. What is left: balance clk_core's quarters (its skew
+  is over 100 ps at SS), or a useful-skew move that reaches further up the
+  tree.
+- Gate-level simulation on the final netlist. Signoff's gatesim runs the
+  bench on each netlist with four initial states. In run 12a the
+  synthesized netlist passes with all four and the final netlist with
+  three; with seed2 every test fails at 31 ns, when arready rises on a
+  clk_core edge that is no clk_half edge. Run 9's final netlist passed with
+  all four. Our own divider-phase simulation and scan flush pass on run
+  12a's final netlist. The cause has not been found; the first place to
+  look is the state, under that seed, of the registers that reset does not
+  clear on the clk_half side of the AXI slave, and the clock-tree buffers
+  between the divider and those registers in a simulation without delays.
+- Hold margins. Registers meet hold at FF by 5.4 ps in both modes in run
+  12a (7.0 ps in run 9), and rx_out met it in mode shift by 7.4 ps at FF in
+  run 9, after the slow-corner pass that asks the outputs for 40 ps more.
 - The routing ECO (`flow/eco.tcl`) is not in use: it extracts and then writes
   the database, which drops the router's patches, and its detailed route
   needs about 37 GB. It needs the split that the SLVT-swap step now has.
-- Detailed routing needs up to 44 GB (run 8, 12 threads; 41.7 GB in run 9),
-  near the machine's 47 GB, and its first pass leaves about 37,000
+- Detailed routing needs up to 44 GB (run 8, 12 threads; 41.7 GB in run 9,
+  44.4 GB in run 12a), near the machine's 47 GB, and its first pass leaves about 37,000
   violations, most of them M2 end-of-line keep-outs; run 9 converged to 0 in
   seven passes (63 minutes). M2 and M3 carry two thirds of the wire while
   M5 to M7 stay under 10% used: global-route layer adjustments that lift
