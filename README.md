@@ -165,10 +165,16 @@ so nothing else of size should run beside it.
   three; with seed2 every test fails at 31 ns, when arready rises on a
   clk_core edge that is no clk_half edge. Run 9's final netlist passed with
   all four. Our own divider-phase simulation and scan flush pass on run
-  12a's final netlist. The cause has not been found; the first place to
-  look is the state, under that seed, of the registers that reset does not
-  clear on the clk_half side of the AXI slave, and the clock-tree buffers
-  between the divider and those registers in a simulation without delays.
+  12a's final netlist. The cause has not been found. A reading of
+  `rtl/clock_reset.v`, not yet tested, points at the power-up state: the
+  dividers and their copies are cleared after each change of reset_seen,
+  so when reset_seen starts at 0 under rst_n nothing clears them before
+  release, and until then the copy that makes half_phase may disagree with
+  the divider that makes clk_half while the AXI slave, which rst_n does not
+  reset, already runs. The netlist's flops draw other initial values than
+  the RTL's under the same seed, which would explain why only the final
+  netlist shows it. The next step is to print both dividers, both copies
+  and reset_seen in that simulation.
 - Hold margins. Registers meet hold at FF by 5.4 ps in both modes in run
   12a (7.0 ps in run 9), and rx_out met it in mode shift by 7.4 ps at FF in
   run 9, after the slow-corner pass that asks the outputs for 40 ps more.
