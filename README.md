@@ -144,7 +144,7 @@ so nothing else of size should run beside it.
   divided clock. The registers that capture from one, the active table above
   all, keep the whole gap, since a pad there would cut the real-time path's
   setup.
-- Setup in func at SS, TBDSETUP in run 12a: the launching register
+- Setup in func at SS, -15.8 ps on 5 endpoints in run 12a: the launching register
   u_cordic/directions[8] is clocked about 40 ps after its captures
   (px_out[13] to [17] of the phasor's stage 4), every cell on the path is
   SLVT, and the path has 29 cells. The two clocks part right below
