@@ -154,8 +154,9 @@ so nothing else of size should run beside it.
   this path; the repair there stayed at -28.1 ps on it for its whole run.
   A step that moves late-launching registers to an earlier leaf of their
   own tree within 40 um was tried twice (runs 11 and 12b): it moved 9 and
-  10 other registers and found no earlier leaf near directions[8], and run
-  12b's form, after repair_design, stopped repair_timing with EST-0104. It
+  10 other registers and left directions[8] where it was (in run 12b, by
+  the step's own tests, for want of a leaf 10 ps earlier within 40 um),
+  and run 12b's form, after repair_design, stopped repair_timing with EST-0104. It
   is not in the flow. What is left: balance clk_core's quarters (its skew
   is over 100 ps at SS), or a useful-skew move that reaches further up the
   tree.
