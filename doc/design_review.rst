@@ -54,7 +54,11 @@ Findings
      - bench run test=reset_core (each clk_core phase of a clk_qtr period,
        during AXI traffic, with a load pending, access in the first cycle
        after release), signoff slack (pulse width)
-     - bench passes (5feb3c7); pulse width not yet judged
+     - bench passes (5feb3c7); pulse width not yet judged. Open: signoff
+       gatesim on run 12a's final netlist fails with one of its four initial
+       states, in which the clk_half divider and its copy power up out of
+       step and reset_seen starts low, so that the dividers are not cleared
+       before rst_n is released while the AXI slave already runs
    * - R3
      - The solver warm-started from ``u_coef``, which has no reset. At gate
        level it starts random, four sweeps from there give a table unlike the

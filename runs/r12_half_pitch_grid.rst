@@ -104,7 +104,12 @@ shift  FF     +783.4    +5.4
   initial states (ones, seed1, seed2, seed3). The final netlist fails all
   eight tests with seed2 alone: "slave outputs changed on a clk_core edge
   that is no clk_half edge", arready rising at 31 ns. Run 9's final netlist
-  passed with all four. Not analysed further in this run.
+  passed with all four. A copy of that simulation, built with a print of
+  the clock and reset flops added, shows the clk_half divider and its copy
+  out of step from power-up, half_phase high in the cycles that end on
+  clk_half's falling edge, and reset_seen at 0 under rst_n, so that no
+  clear comes before rst_n rises at 29 ns; s_axi_aresetn rose at 11 ns, and
+  the AXI slave ran against the wrong half_phase from then on.
 - routing passes (0 violations in the final database), DRC passes in 84 of
   420 windows (54,448 markers in the 18 rules that stock blocks break too,
   none elsewhere), LVS passes. rtl, equiv, structure, grid, electrical,

@@ -166,16 +166,21 @@ so nothing else of size should run beside it.
   three; with seed2 every test fails at 31 ns, when arready rises on a
   clk_core edge that is no clk_half edge. Run 9's final netlist passed with
   all four. Our own divider-phase simulation and scan flush pass on run
-  12a's final netlist. The cause has not been found. A reading of
-  `rtl/clock_reset.v`, not yet tested, points at the power-up state: the
-  dividers and their copies are cleared after each change of reset_seen,
-  so when reset_seen starts at 0 under rst_n nothing clears them before
-  release, and until then the copy that makes half_phase may disagree with
-  the divider that makes clk_half while the AXI slave, which rst_n does not
-  reset, already runs. The netlist's flops draw other initial values than
-  the RTL's under the same seed, which would explain why only the final
-  netlist shows it. The next step is to print both dividers, both copies
-  and reset_seen in that simulation.
+  12a's final netlist. A copy of signoff's seed2 simulation with a print of
+  the clock and reset flops added (a scratch build, not kept) shows the
+  cause: the power-up state has the clk_half divider and its copy out of
+  step, so half_phase is high in the cycles that end on clk_half's falling
+  edge, and reset_seen starts at 0 under rst_n, so no clear comes until
+  rst_n is released (29 ns). The bench releases s_axi_aresetn first
+  (11 ns), and the AXI slave, which rst_n does not reset, runs against the
+  wrong half_phase until then. This is a fault of the RTL's power-up
+  (`rtl/clock_reset.v`, the divider clear), not of the layout; the netlists
+  differ only in the initial values that their flops draw under one seed.
+  A mend to weigh, not yet made or simulated: a clear in each reset cycle
+  in which the copy is about to go low, which would leave a divider in
+  step unchanged and hold one out of step low for one more cycle, with no
+  short pulse. It changes the RTL after freeze, for the reason above, and
+  needs the whole flow again.
 - Hold margins. Registers meet hold at FF by 5.4 ps in both modes in run
   12a (7.0 ps in run 9), and rx_out met it in mode shift by 7.4 ps at FF in
   run 9, after the slow-corner pass that asks the outputs for 40 ps more.
