@@ -121,78 +121,78 @@ so nothing else of size should run beside it.
 
 - Size. The block has 2.5 times the plan's 52,000 cells. The real-time
   datapath alone is about 49,000 cells for its 36 multipliers, and the term
-  builder and the solver about 12,000 each. LANES is 1, the count nearest the
-  estimate. The RTL was frozen without an area rework.
+  builder and the solver about 12,000 each. LANES is 1, the count nearest
+  the estimate. The RTL was frozen without an area rework.
 - Divided trees. The divider flops sit on the clk_core root ahead of its
-  tree (34.2 ps at SS in run 12a), but clk_half and clk_qtr then get trees as deep as clk_core's, so
-  their means end 107 and 147 ps after clk_core's (279.6, 386.7 and 427.0 ps
-  at SS after routing in run 12a), and the insertion, skew and
-  crossing-pair targets are missed. On run 9's tree at SS with estimated
-  wires, the divided roots stand near 188 ps (the divider's CLK to QN 70 ps, the inverter, the
-  BUFx4 after it, the AO22 mux and the BUFx16f root buffer), and the trees
-  below them take 200 to 225 ps. The latest sinks are the macros: each
-  macro's own clock buffer (a BUFx12 into 25 to 50 fF) adds about 50 ps,
-  so u_coef's clk (512.2 ps) and u_bank3's rclk (453.9 ps) set clk_qtr's
-  and clk_half's insertion. Moving those buffers one level up by hand on
-  run 9's tree, timed on estimated wires, took clk_half's skew from 96.3 to
-  71.9 ps and clk_qtr's from 106.8 to 70.5; it was not built into the
-  flow. Meeting the 80 ps pair target and the ceilings together needs
-  divided trees about 70 to 90 ps shallower than clk_core's, or a faster
-  clk_core tree with a delay at its root; neither has been built.
-  Sign-off's port-skew items and every crossing's slack pass (run 12a).
+  tree (34.2 ps at SS in run 12a), but clk_half and clk_qtr then get trees
+  as deep as clk_core's, so their means end 107 and 147 ps after clk_core's
+  (279.6, 386.7 and 427.0 ps at SS after routing in run 12a), and the
+  insertion, skew and crossing-pair targets are missed. On run 9's tree at
+  SS with estimated wires, the divided roots stand near 188 ps (the
+  divider's CLK to QN 70 ps, the inverter, the BUFx4 after it, the AO22 mux
+  and the BUFx16f root buffer), and the trees below them take 200 to 225 ps.
+  The latest sinks are the macros: each macro's own clock buffer (a BUFx12
+  into 25 to 50 fF) adds about 50 ps, so u_coef's clk (512.2 ps) and
+  u_bank3's rclk (453.9 ps) set clk_qtr's and clk_half's insertion. Moving
+  those buffers one level up by hand on run 9's tree, timed on estimated
+  wires, took clk_half's skew from 96.3 to 71.9 ps and clk_qtr's from 106.8
+  to 70.5; it was not built into the flow. Meeting the 80 ps pair target and
+  the ceilings together needs divided trees about 70 to 90 ps shallower than
+  clk_core's, or a faster clk_core tree with a delay at its root; neither
+  has been built. Sign-off's port-skew items and every crossing's slack pass
+  (run 12a).
 - Crossing pairs. The pads cover only clk_core registers that launch into a
   divided clock. The registers that capture from one, the active table above
   all, keep the whole gap, since a pad there would cut the real-time path's
   setup.
-- Setup in func at SS, -15.8 ps on 5 endpoints in run 12a: the launching register
-  u_cordic/directions[8] is clocked about 40 ps after its captures
+- Setup in func at SS, -15.8 ps on 5 endpoints in run 12a: the launching
+  register u_cordic/directions[8] is clocked about 40 ps after its captures
   (px_out[13] to [17] of the phasor's stage 4), every cell on the path is
   SLVT, and the path has 29 cells. The two clocks part right below
   clkbuf_0_core_clk_regs, and every stage of the launch's branch is the
-  slower of its pair (the record of run 12). Buffer removal at
-  global route, back on since 28a3407, removed one buffer and did not move
-  this path; the repair there stayed at -28.1 ps on it for its whole run.
-  A step that moves late-launching registers to an earlier leaf of their
-  own tree within 40 um was tried twice (runs 11 and 12b): it moved 9 and
-  10 other registers and left directions[8] where it was (in run 12b, by
-  the step's own tests, for want of a leaf 10 ps earlier within 40 um),
-  and run 12b's form, after repair_design, stopped repair_timing with EST-0104. It
-  is not in the flow. What is left: balance clk_core's quarters (its skew
-  is over 100 ps at SS), or a useful-skew move that reaches further up the
-  tree.
+  slower of its pair (the record of run 12). Buffer removal at global route,
+  back on since 28a3407, removed one buffer and did not move this path; the
+  repair there stayed at -28.1 ps on it for its whole run. A step that moves
+  late-launching registers to an earlier leaf of their own tree within 40 um
+  was tried twice (runs 11 and 12b): it moved 9 and 10 other registers and
+  left directions[8] where it was (in run 12b, by the step's own tests, for
+  want of a leaf 10 ps earlier within 40 um), and run 12b's form, after
+  repair_design, stopped repair_timing with EST-0104. It is not in the flow.
+  What is left: balance clk_core's quarters (its skew is over 100 ps at SS),
+  or a useful-skew move that reaches further up the tree.
 - Gate-level simulation on the final netlist. Signoff's gatesim runs the
-  bench on each netlist with four initial states. In run 12a the
-  synthesized netlist passes with all four and the final netlist with
-  three; with seed2 every test fails at 31 ns, when arready rises on a
-  clk_core edge that is no clk_half edge. Run 9's final netlist passed with
-  all four. Our own divider-phase simulation and scan flush pass on run
-  12a's final netlist. A copy of signoff's seed2 simulation with a print of
-  the clock and reset flops added (a scratch build, not kept) shows the
-  cause: the power-up state has the clk_half divider and its copy out of
-  step, so half_phase is high in the cycles that end on clk_half's falling
-  edge, and reset_seen starts at 0 under rst_n, so no clear comes until
-  rst_n is released (29 ns). The bench releases s_axi_aresetn first
-  (11 ns), and the AXI slave, which rst_n does not reset, runs against the
-  wrong half_phase until then. This is a fault of the RTL's power-up
-  (`rtl/clock_reset.v`, the divider clear), not of the layout; the netlists
-  differ only in the initial values that their flops draw under one seed.
-  A mend to weigh, not yet made or simulated: a clear in each reset cycle
-  in which the copy is about to go low, which would leave a divider in
-  step unchanged and hold one out of step low for one more cycle, with no
-  short pulse. It changes the RTL after freeze, for the reason above, and
-  needs the whole flow again.
-- Hold margins. Registers meet hold at FF by 5.4 ps in both modes in run
-  12a (7.0 ps in run 9), and rx_out met it in mode shift by 7.4 ps at FF in
-  run 9, after the slow-corner pass that asks the outputs for 40 ps more.
-- The routing ECO (`flow/eco.tcl`) is not in use: it extracts and then writes
-  the database, which drops the router's patches, and its detailed route
-  needs about 37 GB. It needs the split that the SLVT-swap step now has.
+  bench on each netlist with four initial states. In run 12a the synthesized
+  netlist passes with all four and the final netlist with three; with seed2
+  every test fails at 31 ns, when arready rises on a clk_core edge that is
+  no clk_half edge. Run 9's final netlist passed with all four. Our own
+  divider-phase simulation and scan flush pass on run 12a's final netlist. A
+  copy of signoff's seed2 simulation with a print of the clock and reset
+  flops added (a scratch build, not kept) shows the cause: the power-up
+  state has the clk_half divider and its copy out of step, so half_phase is
+  high in the cycles that end on clk_half's falling edge, and reset_seen
+  starts at 0 under rst_n, so no clear comes until rst_n is released (29
+  ns). The bench releases s_axi_aresetn first (11 ns), and the AXI slave,
+  which rst_n does not reset, runs against the wrong half_phase until then.
+  This is a fault of the RTL's power-up (`rtl/clock_reset.v`, the divider
+  clear), not of the layout; the netlists differ only in the initial values
+  that their flops draw under one seed. A mend to weigh, not yet made or
+  simulated: a clear in each reset cycle in which the copy is about to go
+  low, which would leave a divider in step unchanged and hold one out of
+  step low for one more cycle, with no short pulse. It changes the RTL after
+  freeze, for the reason above, and needs the whole flow again.
+- Hold margins. Registers meet hold at FF by 5.4 ps in both modes in run 12a
+  (7.0 ps in run 9), and rx_out met it in mode shift by 7.4 ps at FF in run
+  9, after the slow-corner pass that asks the outputs for 40 ps more.
+- The routing ECO (`flow/eco.tcl`) is not in use: it extracts and then
+  writes the database, which drops the router's patches, and its detailed
+  route needs about 37 GB. It needs the split that the SLVT-swap step now
+  has.
 - Detailed routing needs up to 44 GB (run 8, 12 threads; 41.7 GB in run 9,
-  44.4 GB in run 12a), near the machine's 47 GB, and its first pass leaves about 37,000
-  violations, most of them M2 end-of-line keep-outs; run 9 converged to 0 in
-  seven passes (63 minutes). M2 and M3 carry two thirds of the wire while
-  M5 to M7 stay under 10% used: global-route layer adjustments that lift
-  wire off M2 and M3 have not been tried.
+  44.4 GB in run 12a), near the machine's 47 GB, and its first pass leaves
+  about 37,000 violations, most of them M2 end-of-line keep-outs; run 9
+  converged to 0 in seven passes (63 minutes). M2 and M3 carry two thirds of
+  the wire while M5 to M7 stay under 10% used: global-route layer
+  adjustments that lift wire off M2 and M3 have not been tried.
 - GDS stream. KLayout's DEF reader drops the end extension of a routed path
   whose last segment is shorter than half its width; `flow/gds_wire_ends.py`
   draws those segments again from the DEF. In run 8 the pattern came from
@@ -201,15 +201,15 @@ so nothing else of size should run beside it.
   the step adds nothing. It reads routed paths with points, vias, TAPER and
   RECT patches, and stops the flow on VIRTUAL, MASK, STYLE or TAPERRULE.
 - Placement regions. With regions for the real-time column and the tables,
-  global placement did not converge (run 2a), so they are off
-  (`FLOW_REGIONS = 0`) and the floorplan check does not hold the members to
-  their boxes.
+  global placement did not converge (run 2a), so they are off (`FLOW_REGIONS
+  = 0`) and the floorplan check does not hold the members to their boxes.
 - The correlation budget is measured at LANES 1 only: the bench cannot set
   the parameter, so LANES 2 and 3 rest on the engine's own unit test.
-- One surviving mutant (the divider's remainder bit 48) is neither killed nor
-  shown equivalent (ABALONE-DPD verification, Mutants).
+- One surviving mutant (the divider's remainder bit 48) is neither killed
+  nor shown equivalent (ABALONE-DPD verification, Mutants).
 - CI takes about 30 minutes, over the 20 aimed at, since it runs the flow
-  through placement.
+  through placement; a clean clone of 28a3407 took 48 minutes on the
+  machine of run 12a.
 - In mode shift, with scan_en held at 1, OpenSTA passes no rising edge
   through the clock gates, so 5,828 gated registers go untimed in a session
   that holds it.
