@@ -118,6 +118,11 @@ shift  FF     +783.4    +5.4
 - Power 98.9 mW at SS on the workload (49.1 mW of it the macros'); die
   278.27 x 140.135 um (38,995 um2); 143,772 placed cells; 739,546 um of wire.
 
+With the slew and drop rows taken out of ``signoff/pending`` and a row for
+gatesim added, ``signoff run --only gatesim,ir,clocks`` on the same final
+database gives clocks and ir PASS and gatesim OPEN (1,955 s), so slack and
+gatesim are the two items left open.
+
 Our own scripts:
 
 - Slack table (mode func, extracted): every crossing direction meets setup
