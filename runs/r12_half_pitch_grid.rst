@@ -3,8 +3,7 @@ Run 12: the half-pitch upper grid and the trunk registers, setup still short
 
 Runs 10 to 12 build the stages of commit 28a3407 at LANES 1, 8 threads, and
 12 for the detailed router; synthesis gives run 8's and run 9's netlist
-(130,569 cells). What changed from run 9:
-the M8 and M9 straps at half their pitch (10.8 um), the clock-tree step that
+(130,569 cells). What changed from run 9: the M8 and M9 straps at half their pitch (10.8 um), the clock-tree step that
 moves registers off trunk nets onto the nearest leaf of their own tree, and
 the global-route repair with buffer removal on again (the port buffers are
 released for repair_design and held by dont_touch for repair_timing).
@@ -19,7 +18,7 @@ the grid change moved no cell. Its stages took 67 s (floorplan), 776 s
 4,537 s (detailed route, 36,143 violations after the first pass and 0 after
 its last), 335 s (ECO) and 381 s (final). Global route: repair_design passed
 with no RSZ-3006, repair_timing removed one buffer, and setup after repair
-read -28.0 ps at the 20 ps margin on px_out[15]. The ECO's own extraction at
+read about -28 ps at the 20 ps margin on px_out[15]. The ECO's own extraction at
 SS read setup -15.8 ps (TNS -54.6 ps) and hold +28.6 ps. Its clock report
 after the tree (SS, func, estimated wires) gave clk_half a worst clock-pin
 slew of 44.1 ps, where run 9 had 85 to 90 ps: the register on the trunk,
@@ -52,7 +51,8 @@ Run 12a is run 10 again from an empty build folder on a new machine:
 signoff-run SIGNOFF_RUN_ARGS=--record`` (signoff 1.6d, -j 8), which wrote
 ``runs/signoff.csv``, with the clock report, slack table, design statistics,
 gate-level runs, four-state reset check and coverage run beside it as
-separate make targets. Every flow figure below equals run 10's.
+separate make targets. Every slack and violation count below equals run
+10's; the stage times are longer on the new machine.
 
 ======================= ============================================================
 synthesis, floorplan    503 s and 107 s.

@@ -121,8 +121,8 @@ so nothing else of size should run beside it.
 
 - Size. The block has 2.5 times the plan's 52,000 cells. The real-time
   datapath alone is about 49,000 cells for its 36 multipliers, and the term
-  builder and the solver about 12,000 each. LANES is 1, the count nearest
-  the estimate. The RTL was frozen without an area rework.
+  builder and the solver about 12,000 each. LANES is 1, the count nearest the
+  estimate. The RTL was frozen without an area rework.
 - Divided trees. The divider flops sit on the clk_core root ahead of its
   tree (34.2 ps at SS in run 12a), but clk_half and clk_qtr then get trees
   as deep as clk_core's, so their means end 107 and 147 ps after clk_core's
@@ -183,10 +183,9 @@ so nothing else of size should run beside it.
 - Hold margins. Registers meet hold at FF by 5.4 ps in both modes in run 12a
   (7.0 ps in run 9), and rx_out met it in mode shift by 7.4 ps at FF in run
   9, after the slow-corner pass that asks the outputs for 40 ps more.
-- The routing ECO (`flow/eco.tcl`) is not in use: it extracts and then
-  writes the database, which drops the router's patches, and its detailed
-  route needs about 37 GB. It needs the split that the SLVT-swap step now
-  has.
+- The routing ECO (`flow/eco.tcl`) is not in use: it extracts and then writes
+  the database, which drops the router's patches, and its detailed route
+  needs about 37 GB. It needs the split that the SLVT-swap step now has.
 - Detailed routing needs up to 44 GB (run 8, 12 threads; 41.7 GB in run 9,
   44.4 GB in run 12a), near the machine's 47 GB, and its first pass leaves
   about 37,000 violations, most of them M2 end-of-line keep-outs; run 9
@@ -201,12 +200,13 @@ so nothing else of size should run beside it.
   the step adds nothing. It reads routed paths with points, vias, TAPER and
   RECT patches, and stops the flow on VIRTUAL, MASK, STYLE or TAPERRULE.
 - Placement regions. With regions for the real-time column and the tables,
-  global placement did not converge (run 2a), so they are off (`FLOW_REGIONS
-  = 0`) and the floorplan check does not hold the members to their boxes.
+  global placement did not converge (run 2a), so they are off
+  (`FLOW_REGIONS = 0`) and the floorplan check does not hold the members to
+  their boxes.
 - The correlation budget is measured at LANES 1 only: the bench cannot set
   the parameter, so LANES 2 and 3 rest on the engine's own unit test.
-- One surviving mutant (the divider's remainder bit 48) is neither killed
-  nor shown equivalent (ABALONE-DPD verification, Mutants).
+- One surviving mutant (the divider's remainder bit 48) is neither killed nor
+  shown equivalent (ABALONE-DPD verification, Mutants).
 - CI takes about 30 minutes, over the 20 aimed at, since it runs the flow
   through placement; a clean clone of 28a3407 took 48 minutes on the
   machine of run 12a.
