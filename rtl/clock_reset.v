@@ -3,7 +3,8 @@
 // A test mux in front of each tree root selects scan_clk under test_mode. Two divider
 // flops on the clk_core root make clk_half and clk_qtr, and copies of them on the
 // clk_core tree give half_phase and qtr_phase, so no data path starts at the root.
-// Each change of the synchronized rst_n clears the dividers once, and all three
+// Each change of the synchronized rst_n clears the dividers once, a clear in each
+// clk_qtr period of the reset keeps them in step with their copies, and all three
 // domains leave reset together on the third clk_qtr edge after the last clear.
 module clock_reset (
     input  wire clk_core,
@@ -87,9 +88,15 @@ module clock_reset (
         reset_seen_prev <= reset_seen;
     end
 
-    // Clear the dividers once after each change of reset_seen. The clear on release is
-    // what brings the dividers out of an unknown power-up state.
-    assign clear_next = reset_seen ^ reset_seen_prev;
+    // Clear the dividers once after each change of reset_seen, and in reset also in
+    // every cycle that their copies end at the last state of a clk_qtr period, where
+    // the next state is the cleared one. To dividers in step with their copies that
+    // clear changes nothing, and the divided clocks run on through the reset. Dividers
+    // that powered up out of step are brought into step by it while rst_n is still
+    // low, by holding a divided clock one clk_core period longer in its state, so
+    // half_phase marks the clk_half edges before s_axi_aresetn can release the AXI
+    // slave. A power-up with rst_n low gives no change of reset_seen to clear on.
+    assign clear_next = (reset_seen ^ reset_seen_prev) | (~reset_seen & half_copy_next & ~qtr_copy_next);
 
     always @(posedge core_clk) begin
         divider_clear <= clear_next;

@@ -1,6 +1,7 @@
 // Vectoring CORDIC of the transmit sample, two micro-rotations a cycle.
 // The sample is folded into the right half-plane and rotated onto the x axis in
-// eight stages, each of which records its two directions for the phasor unit.
+// eight stages, each of which records its two directions for the phasor unit,
+// once for the phasor's x half and once for its y half.
 // A stage runs only one carry-propagate add: the second rotation's operands are
 // taken from the stage inputs in carry-save form, both of its outcomes are
 // summed, and the sign of the first rotation's y picks one. The magnitude is
@@ -122,6 +123,7 @@ module cordic_vector (
     wire [167:0] x_pipe;
     wire [167:0] y_pipe;
     wire [15:0] directions;
+    wire [15:0] directions_y;
     wire [7:0] fold_pipe;
     wire [7:0] zero_pipe;
     wire [255:0] sample_pipe;
@@ -132,6 +134,7 @@ module cordic_vector (
     reg [20:0] x_stage0;
     reg [20:0] y_stage0;
     reg [1:0] dir_stage0;
+    reg [1:0] dir_stage0_y;
     reg fold_stage0;
     reg zero_stage0;
     reg [31:0] sample_stage0;
@@ -141,6 +144,7 @@ module cordic_vector (
             x_stage0 <= 21'd0;
             y_stage0 <= 21'd0;
             dir_stage0 <= 2'b00;
+            dir_stage0_y <= 2'b00;
             fold_stage0 <= 1'b0;
             zero_stage0 <= 1'b1;
             sample_stage0 <= 32'd0;
@@ -148,6 +152,7 @@ module cordic_vector (
             x_stage0 <= x_2;
             y_stage0 <= y_2;
             dir_stage0 <= {dir_1, dir_0};
+            dir_stage0_y <= {dir_1, dir_0};
             fold_stage0 <= sign_i;
             zero_stage0 <= q_zero & (in_i == 16'd0);
             sample_stage0 <= {in_i, in_q};
@@ -157,6 +162,7 @@ module cordic_vector (
     assign x_pipe[20:0] = x_stage0;
     assign y_pipe[20:0] = y_stage0;
     assign directions[1:0] = dir_stage0;
+    assign directions_y[1:0] = dir_stage0_y;
     assign fold_pipe[0] = fold_stage0;
     assign zero_pipe[0] = zero_stage0;
     assign sample_pipe[31:0] = sample_stage0;
@@ -212,7 +218,13 @@ module cordic_vector (
 
             reg [20:0] x_out;
             reg [20:0] y_out;
+            // A direction drives the 18 term muxes, the low-bit adder and the carries
+            // of one half of a phasor stage, so each half has a register of its own.
+            // With one register, the chain of six buffers from directions[8] to its
+            // loads took 144 ps of the 889 ps clk_core path into phasor stage 4 at
+            // the slow corner (sign-off's setup report of run 12a).
             reg [1:0] dir_out;
+            reg [1:0] dir_out_y;
             reg fold_out;
             reg zero_out;
             reg [31:0] sample_out;
@@ -222,6 +234,7 @@ module cordic_vector (
                     x_out <= 21'd0;
                     y_out <= 21'd0;
                     dir_out <= 2'b00;
+                    dir_out_y <= 2'b00;
                     fold_out <= 1'b0;
                     zero_out <= 1'b1;
                     sample_out <= 32'd0;
@@ -229,6 +242,7 @@ module cordic_vector (
                     x_out <= dir_b ? x_plus : x_minus;
                     y_out <= dir_b ? y_minus : y_plus;
                     dir_out <= {dir_b, dir_a};
+                    dir_out_y <= {dir_b, dir_a};
                     fold_out <= fold_pipe[k-1];
                     zero_out <= zero_pipe[k-1];
                     sample_out <= sample_pipe[32*k-1 -: 32];
@@ -238,6 +252,7 @@ module cordic_vector (
             assign x_pipe[21*k +: 21] = x_out;
             assign y_pipe[21*k +: 21] = y_out;
             assign directions[2*k +: 2] = dir_out;
+            assign directions_y[2*k +: 2] = dir_out_y;
             assign fold_pipe[k] = fold_out;
             assign zero_pipe[k] = zero_out;
             assign sample_pipe[32*k +: 32] = sample_out;
@@ -270,13 +285,14 @@ module cordic_vector (
 
     // phasor from the recorded directions
     phasor u_phasor (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .directions (directions),
-        .fold       (fold_pipe[7]),
-        .zero       (zero_pipe[7]),
-        .phasor_i   (phasor_i),
-        .phasor_q   (phasor_q)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .directions   (directions),
+        .directions_y (directions_y),
+        .fold         (fold_pipe[7]),
+        .zero         (zero_pipe[7]),
+        .phasor_i     (phasor_i),
+        .phasor_q     (phasor_q)
     );
 
 endmodule

@@ -8,7 +8,7 @@ netlist="${NETLIST:-build/flow/results/asap7/abalone_dpd/base/6_final.v}"
 broken="${BREAK:-}"
 selftest="${SELFTEST:-1}"
 threads="${THREADS:-3}"
-seed="${SEED:-1}"
+seeds_file="${SEEDS:-tests/cases/divider_phase_seeds.txt}"
 started=$(date +%s)
 
 fail() {
@@ -21,12 +21,18 @@ case "$level" in
     *) fail "usage: bash scripts/divider_phase.sh rtl|netlist" ;;
 esac
 variant="$level"
-if [ -n "$broken" ]; then
-    variant="${level}_no_clear"
+case "$broken" in
+    "") ;;
+    powerup) variant="${level}_no_reset_clear" ;;
+    qtr) variant="${level}_qtr_inverted" ;;
+    *) variant="${level}_no_clear" ;;
+esac
+if [ "$broken" = "powerup" ] || [ "$broken" = "qtr" ]; then
+    [ "$level" = "rtl" ] || fail "the copy with BREAK=$broken is made of the RTL only"
 fi
 out="build/gatesim/divider_phase/$variant"
 
-for file in design.json sim/fakeram_256x64.v sim/fakeregfile_128x64.v sim/fakeram7_64x28.v; do
+for file in design.json "$seeds_file" sim/fakeram_256x64.v sim/fakeregfile_128x64.v sim/fakeram7_64x28.v; do
     [ -f "$file" ] || fail "missing $file"
 done
 if [ "$level" = "netlist" ]; then
@@ -56,7 +62,27 @@ probes = []
 
 if level == "rtl":
     for path in json.load(open("design.json"))["files"]:
-        if broken and path.endswith("/clock_reset.v"):
+        if broken == "powerup" and path.endswith("/clock_reset.v"):
+            text = open(path).read()
+            line = "assign clear_next = (reset_seen ^ reset_seen_prev) | (~reset_seen & half_copy_next & ~qtr_copy_next);"
+            if text.count(line) != 1:
+                sys.exit("clock_reset.v: the divider clear is not written as expected")
+            path = out + "/clock_reset.v"
+            open(path, "w").write(text.replace(line, "assign clear_next = reset_seen ^ reset_seen_prev;"))
+            print("copy without the clears in reset: %s" % path)
+        elif broken == "qtr" and path.endswith("/clock_reset.v"):
+            # every reader of the clk_qtr divider sees its output inverted
+            text = open(path).read()
+            edits = (("(half_divider ? qtr_divider : ~qtr_divider)", "(half_divider ? ~qtr_divider : qtr_divider)"),
+                     (".A (qtr_divider),", ".A (~qtr_divider),"))
+            for old, new in edits:
+                if text.count(old) != 1:
+                    sys.exit("clock_reset.v: the clk_qtr divider is not written as expected")
+                text = text.replace(old, new)
+            path = out + "/clock_reset.v"
+            open(path, "w").write(text)
+            print("copy with the clk_qtr divider's output inverted: %s" % path)
+        elif broken and path.endswith("/clock_reset.v"):
             text = open(path).read()
             line = "half_divider <= ~half_divider & ~divider_clear;"
             if text.count(line) != 1:
@@ -71,6 +97,12 @@ if level == "rtl":
         "assign core_release = dut.u_clock_reset.core_rst_n;",
         "assign half_release = dut.u_clock_reset.half_rst_n;",
         "assign qtr_release = dut.u_clock_reset.qtr_rst_n;",
+        "assign half_divider_state = dut.u_clock_reset.half_divider;",
+        "assign half_copy_state = dut.u_clock_reset.half_copy;",
+        "assign qtr_divider_state = dut.u_clock_reset.qtr_divider;",
+        "assign qtr_copy_state = dut.u_clock_reset.qtr_copy;",
+        "assign reset_seen_state = dut.u_clock_reset.reset_seen;",
+        "assign reset_seen_prev_state = dut.u_clock_reset.reset_seen_prev;",
     ]
 else:
     text = open(netlist_path).read()
@@ -99,6 +131,13 @@ else:
         probes.append("assign %s = %s;" % (probe, reference(flop(register)[1]["CLK"])))
     for probe, register in (("core_release", "core_rst_n"), ("half_release", "half_rst_n"),
                             ("qtr_release", "qtr_rst_n")):
+        cell, pins, _, _ = flop(register)
+        if "QN" not in pins:
+            sys.exit("%s for %s has no QN" % (cell, register))
+        probes.append("assign %s = ~%s;" % (probe, reference(pins["QN"])))
+    for probe, register in (("half_divider_state", "half_divider"), ("half_copy_state", "half_copy"),
+                            ("qtr_divider_state", "qtr_divider"), ("qtr_copy_state", "qtr_copy"),
+                            ("reset_seen_state", "reset_seen"), ("reset_seen_prev_state", "reset_seen_prev")):
         cell, pins, _, _ = flop(register)
         if "QN" not in pins:
             sys.exit("%s for %s has no QN" % (cell, register))
@@ -133,14 +172,50 @@ verilator --binary --timing -j "$threads" --top-module divider_phase_tb \
 }
 built=$(date +%s)
 
-# run from a random start
-"$out/obj/divider_phase" +verilator+rand+reset+2 +verilator+seed+"$seed" > "$out/run.log" 2>&1
-status=$?
+# runs from random starts, one for each seed
+# At least one seed must start a divider out of step with its copy and give the
+# flops that see rst_n no change in the first edges, the start that only the
+# clears in reset bring into step.
+seeds=$(grep -v '^#' "$seeds_file" | tr -s ' \t' '\n' | grep -v '^$')
+[ -n "$seeds" ] || fail "no seeds in $seeds_file"
+runs=0
+failed=0
+out_of_step=0
+hard=0
+for seed in $seeds; do
+    case "$seed" in
+        *[!0-9]*) fail "unreadable seed '$seed' in $seeds_file" ;;
+    esac
+    log="$out/run_seed$seed.log"
+    "$out/obj/divider_phase" +verilator+rand+reset+2 +verilator+seed+"$seed" > "$log" 2>&1
+    status=$?
+    runs=$((runs + 1))
+    # a passing run shows its start and its summary, a failing one all of its log
+    if [ $status -ne 0 ] || grep -q "DIVIDER PHASE FAIL" "$log" || ! grep -q "^DIVIDER PHASE PASS$" "$log"; then
+        failed=$((failed + 1))
+        echo "-- seed $seed: failed"
+        grep -v "^- " "$log"
+    else
+        echo "-- seed $seed: $(grep -m 1 '^start: ' "$log")"
+        grep "half_phase cycles, " "$log"
+    fi
+    if grep -q "^start: .*: out of step, no clear on rst_n$" "$log"; then
+        hard=$((hard + 1))
+        out_of_step=$((out_of_step + 1))
+    elif grep -q "^start: .*: out of step$" "$log"; then
+        out_of_step=$((out_of_step + 1))
+    elif ! grep -q "^start: .*: in step$" "$log"; then
+        failed=$((failed + 1))
+        echo "seed $seed: the start state was not reported"
+    fi
+done
 finished=$(date +%s)
-grep -v "^- " "$out/run.log"
-echo "divider phase ($variant): build $((built - prepared)) s, run $((finished - built)) s"
-if [ $status -ne 0 ] || grep -q "DIVIDER PHASE FAIL" "$out/run.log" || ! grep -q "^DIVIDER PHASE PASS$" "$out/run.log"; then
+echo "divider phase ($variant): build $((built - prepared)) s, $runs runs in $((finished - built)) s, $out_of_step started out of step ($hard with no clear on rst_n), $failed failed"
+if [ "$failed" -ne 0 ]; then
     exit 1
+fi
+if [ "$hard" -eq 0 ]; then
+    fail "no seed started a divider out of step with no change of reset_seen to clear on"
 fi
 
 # self-test
@@ -158,8 +233,39 @@ if [ -z "$broken" ] && [ "$selftest" = "1" ]; then
         fail "self-test: the run without the clear failed for another reason"
     fi
     grep -m 3 "^ERROR" "$log"
-    grep "DIVIDER PHASE FAIL" "$log"
+    grep -m 1 "DIVIDER PHASE FAIL" "$log"
     echo "self-test: the missing clear was detected"
+    # Without the clears in reset, a divider that powers up out of step stays so
+    # until rst_n's release, and half_phase is judged before it.
+    if [ "$level" = "rtl" ]; then
+        echo "self-test: the same runs on a copy without the divider clears in reset must fail"
+        log="build/gatesim/divider_phase/selftest_${level}_reset_clear.log"
+        if BREAK=powerup bash scripts/divider_phase.sh "$level" > "$log" 2>&1; then
+            cat "$log"
+            fail "self-test: the missing clears in reset were not detected"
+        fi
+        if ! grep -q "^ERROR at .*half_phase" "$log"; then
+            cat "$log"
+            fail "self-test: the run without the clears in reset failed for another reason"
+        fi
+        grep -m 3 "^ERROR" "$log"
+        grep "^divider phase (" "$log"
+        echo "self-test: the missing clears in reset were detected"
+        # the mutant of signoff's draw that the bench leaves alive
+        echo "self-test: the same runs on a copy with the clk_qtr divider's output inverted must fail"
+        log="build/gatesim/divider_phase/selftest_${level}_qtr_inverted.log"
+        if BREAK=qtr bash scripts/divider_phase.sh "$level" > "$log" 2>&1; then
+            cat "$log"
+            fail "self-test: the inverted clk_qtr divider was not detected"
+        fi
+        if ! grep -q "^ERROR at .*clk_qtr" "$log"; then
+            cat "$log"
+            fail "self-test: the run with the inverted clk_qtr divider failed for another reason"
+        fi
+        grep -m 3 "^ERROR" "$log"
+        grep "^divider phase (" "$log"
+        echo "self-test: the inverted clk_qtr divider was detected"
+    fi
     echo "divider phase and self-test ($level): $(( $(date +%s) - started )) s"
     echo "DIVIDER PHASE PASS"
 fi

@@ -1,10 +1,15 @@
-// Phase of clk_half and clk_qtr against clk_core after resets and after a scan shift
+// Phase of clk_half and clk_qtr against clk_core from the power-up reset on, through
+// resets and after a scan shift
 `timescale 1ns/1ps
 
 module divider_phase_tb;
 
     localparam integer MIN_RESET_EDGES = 32;
-    localparam integer PHASE_SETTLE_EDGES = 8;
+    // half_phase is judged from this many clk_core edges into a reset that follows a
+    // random state: the synchronizer, the clear and one clk_qtr period are at most
+    // eight. The AXI slave may leave its reset from edge 16 on, with rst_n still low.
+    localparam integer PHASE_CHECK_EDGES = 12;
+    localparam integer AXI_RELEASE_EDGES = 16;
     localparam integer MAX_ERRORS = 20;
 
     reg          clk_core = 1'b0;
@@ -99,6 +104,12 @@ module divider_phase_tb;
     wire core_release;
     wire half_release;
     wire qtr_release;
+    wire half_divider_state;
+    wire half_copy_state;
+    wire qtr_divider_state;
+    wire qtr_copy_state;
+    wire reset_seen_state;
+    wire reset_seen_prev_state;
     `include "probes.svh"
 
     integer  errors = 0;
@@ -211,7 +222,33 @@ module divider_phase_tb;
     reg     half_release_rose;
     reg     qtr_release_rose;
 
+    // the random start
+    // Dividers in step with their copies or not, and whether the flops that see
+    // rst_n change in the first edges, which clears the dividers on its own. A start
+    // out of step without that change is the hard one.
+    integer out_of_step_start = -1;
+    reg     reset_seen_changed = 1'b0;
+    reg [3:0] start_state;
+
+    initial begin
+        #0.2;
+        reset_seen_changed = reset_seen_changed | (reset_seen_state != reset_seen_prev_state);
+    end
+
     always @(negedge clk_core) begin
+        if (edge_count >= 1 && edge_count <= 4) begin
+            reset_seen_changed = reset_seen_changed | (reset_seen_state != reset_seen_prev_state);
+        end
+        if (edge_count == 1 && out_of_step_start < 0) begin
+            out_of_step_start = (half_divider_state != half_copy_state || qtr_divider_state != qtr_copy_state) ? 1 : 0;
+            start_state = {half_divider_state, half_copy_state, qtr_divider_state, qtr_copy_state};
+        end
+        if (edge_count == 4 && out_of_step_start >= 0) begin
+            $display("start: clk_half divider %0d and copy %0d, clk_qtr divider %0d and copy %0d after edge 1, reset_seen %0s in edges 0 to 4: %0s",
+                     start_state[3], start_state[2], start_state[1], start_state[0],
+                     reset_seen_changed ? "changed" : "steady",
+                     !out_of_step_start ? "in step" : reset_seen_changed ? "out of step" : "out of step, no clear on rst_n");
+        end
         if (core_running && !test_mode) begin
             half_rose = (half_rise_edge == edge_count);
             qtr_rose = (qtr_rise_edge == edge_count);
@@ -341,15 +378,15 @@ module divider_phase_tb;
         end
 
         // power-up reset
-        // The dividers may start out of step with their copies, so half_phase is
-        // judged only from the clear that follows the release.
-        wait_edges(16);
+        // The dividers may start out of step with their copies. half_phase is judged
+        // while rst_n is still low, since the AXI slave serves from its own reset on.
+        wait_edges(PHASE_CHECK_EDGES);
+        phase_checking = 1'b1;
+        wait_edges(AXI_RELEASE_EDGES - PHASE_CHECK_EDGES);
         s_axi_aresetn = 1'b1;
         wait_edges(MIN_RESET_EDGES);
         release_reset;
         $display("power-up: rst_n released after edge %0d", edge_count);
-        wait_edges(PHASE_SETTLE_EDGES);
-        phase_checking = 1'b1;
         wait_edges(64);
 
         // second and further resets at the minimum length, one for each release phase
@@ -396,18 +433,18 @@ module divider_phase_tb;
 
         // reset after the shift
         // The shift scrambled the divider copies and the reset sequencer, so the
-        // domain resets are judged again from rst_n and half_phase from the clear
-        // that follows the release.
+        // domain resets are judged again from rst_n, and half_phase from the same
+        // number of edges into the reset as at power-up.
         wait_edges(10);
         wait_phase(2);
         rst_n = 1'b0;
         judging = 1'b1;
-        wait_edges(MIN_RESET_EDGES);
+        wait_edges(PHASE_CHECK_EDGES);
+        phase_checking = 1'b1;
+        wait_edges(MIN_RESET_EDGES - PHASE_CHECK_EDGES);
         release_reset;
         $display("after shift: rst_n low for %0d clk_core edges, released after edge %0d (phase %0d)",
                  MIN_RESET_EDGES, edge_count, edge_count % 4);
-        wait_edges(PHASE_SETTLE_EDGES);
-        phase_checking = 1'b1;
         wait_edges(64);
         reset_episode(3, MIN_RESET_EDGES);
 
@@ -418,6 +455,9 @@ module divider_phase_tb;
         end
         $display("%0d half_phase cycles, %0d clk_half and %0d clk_qtr steady periods checked, %0d releases at offset %0d, %0d divided-root changes at mode switches",
                  announcements_checked, half_rises_checked, qtr_rises_checked, releases, release_offset, mode_switch_edges);
+        if (out_of_step_start < 0) begin
+            report_error("the start state of the dividers was not read");
+        end
         if (errors == 0 && announcements_checked > 0 && half_rises_checked > 0 && qtr_rises_checked > 0) begin
             $display("DIVIDER PHASE PASS");
         end else begin
