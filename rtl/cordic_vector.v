@@ -1,7 +1,6 @@
 // Vectoring CORDIC of the transmit sample, two micro-rotations a cycle.
 // The sample is folded into the right half-plane and rotated onto the x axis in
-// eight stages, each of which records its two directions for the phasor unit,
-// once for the phasor's x half and once for its y half.
+// eight stages, each of which records its two directions for the phasor unit.
 // A stage runs only one carry-propagate add: the second rotation's operands are
 // taken from the stage inputs in carry-save form, both of its outcomes are
 // summed, and the sign of the first rotation's y picks one. The magnitude is
@@ -123,7 +122,6 @@ module cordic_vector (
     wire [167:0] x_pipe;
     wire [167:0] y_pipe;
     wire [15:0] directions;
-    wire [15:0] directions_y;
     wire [7:0] fold_pipe;
     wire [7:0] zero_pipe;
     wire [255:0] sample_pipe;
@@ -134,7 +132,6 @@ module cordic_vector (
     reg [20:0] x_stage0;
     reg [20:0] y_stage0;
     reg [1:0] dir_stage0;
-    reg [1:0] dir_stage0_y;
     reg fold_stage0;
     reg zero_stage0;
     reg [31:0] sample_stage0;
@@ -144,7 +141,6 @@ module cordic_vector (
             x_stage0 <= 21'd0;
             y_stage0 <= 21'd0;
             dir_stage0 <= 2'b00;
-            dir_stage0_y <= 2'b00;
             fold_stage0 <= 1'b0;
             zero_stage0 <= 1'b1;
             sample_stage0 <= 32'd0;
@@ -152,7 +148,6 @@ module cordic_vector (
             x_stage0 <= x_2;
             y_stage0 <= y_2;
             dir_stage0 <= {dir_1, dir_0};
-            dir_stage0_y <= {dir_1, dir_0};
             fold_stage0 <= sign_i;
             zero_stage0 <= q_zero & (in_i == 16'd0);
             sample_stage0 <= {in_i, in_q};
@@ -162,7 +157,6 @@ module cordic_vector (
     assign x_pipe[20:0] = x_stage0;
     assign y_pipe[20:0] = y_stage0;
     assign directions[1:0] = dir_stage0;
-    assign directions_y[1:0] = dir_stage0_y;
     assign fold_pipe[0] = fold_stage0;
     assign zero_pipe[0] = zero_stage0;
     assign sample_pipe[31:0] = sample_stage0;
@@ -218,13 +212,7 @@ module cordic_vector (
 
             reg [20:0] x_out;
             reg [20:0] y_out;
-            // A direction drives the 18 term muxes, the low-bit adder and the carries
-            // of one half of a phasor stage, so each half has a register of its own.
-            // With one register, the chain of six buffers from directions[8] to its
-            // loads took 144 ps of the 889 ps clk_core path into phasor stage 4 at
-            // the slow corner (sign-off's setup report of run 12a).
             reg [1:0] dir_out;
-            reg [1:0] dir_out_y;
             reg fold_out;
             reg zero_out;
             reg [31:0] sample_out;
@@ -234,7 +222,6 @@ module cordic_vector (
                     x_out <= 21'd0;
                     y_out <= 21'd0;
                     dir_out <= 2'b00;
-                    dir_out_y <= 2'b00;
                     fold_out <= 1'b0;
                     zero_out <= 1'b1;
                     sample_out <= 32'd0;
@@ -242,7 +229,6 @@ module cordic_vector (
                     x_out <= dir_b ? x_plus : x_minus;
                     y_out <= dir_b ? y_minus : y_plus;
                     dir_out <= {dir_b, dir_a};
-                    dir_out_y <= {dir_b, dir_a};
                     fold_out <= fold_pipe[k-1];
                     zero_out <= zero_pipe[k-1];
                     sample_out <= sample_pipe[32*k-1 -: 32];
@@ -252,7 +238,6 @@ module cordic_vector (
             assign x_pipe[21*k +: 21] = x_out;
             assign y_pipe[21*k +: 21] = y_out;
             assign directions[2*k +: 2] = dir_out;
-            assign directions_y[2*k +: 2] = dir_out_y;
             assign fold_pipe[k] = fold_out;
             assign zero_pipe[k] = zero_out;
             assign sample_pipe[32*k +: 32] = sample_out;
@@ -285,14 +270,13 @@ module cordic_vector (
 
     // phasor from the recorded directions
     phasor u_phasor (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .directions   (directions),
-        .directions_y (directions_y),
-        .fold         (fold_pipe[7]),
-        .zero         (zero_pipe[7]),
-        .phasor_i     (phasor_i),
-        .phasor_q     (phasor_q)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .directions (directions),
+        .fold       (fold_pipe[7]),
+        .zero       (zero_pipe[7]),
+        .phasor_i   (phasor_i),
+        .phasor_q   (phasor_q)
     );
 
 endmodule

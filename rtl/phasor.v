@@ -4,14 +4,11 @@
 // As in the vectoring, a stage takes its second rotation's operands from the
 // stage inputs in carry-save form and runs one carry-propagate add. The last
 // stage also forms -(p >>> 2) directly as (3 - p) >>> 2 for a folded sample,
-// and forces u = 0 for a zero sample. The directions come twice, from two
-// registers each: directions for the px half of a stage and directions_y for its
-// py half, which halves the load on each register.
+// and forces u = 0 for a zero sample.
 module phasor (
     input  wire        clk,
     input  wire        rst_n,
     input  wire [15:0] directions,
-    input  wire [15:0] directions_y,
     input  wire        fold,
     input  wire        zero,
     output reg  [15:0] phasor_i,
@@ -47,16 +44,14 @@ module phasor (
             wire signed [17:0] py_in = py_pipe[18*k +: 18];
             wire dir_a = directions[2*k];
             wire dir_b = directions[2*k+1];
-            wire dir_a_y = directions_y[2*k];
-            wire dir_b_y = directions_y[2*k+1];
 
             // rotation a as px_a = px + px_term + px_carry and py_a = py + py_term + py_carry
             wire signed [17:0] px_shift_a = px_in >>> SHIFT_A;
             wire signed [17:0] py_shift_a = py_in >>> SHIFT_A;
             wire signed [17:0] px_term = dir_a ? ~py_shift_a : py_shift_a;
-            wire signed [17:0] py_term = dir_a_y ? px_shift_a : ~px_shift_a;
+            wire signed [17:0] py_term = dir_a ? px_shift_a : ~px_shift_a;
             wire px_carry = dir_a;
-            wire py_carry = ~dir_a_y;
+            wire py_carry = ~dir_a;
 
             // p_a >>> b = (p >>> b) + (p_term >>> b) + carry out of the low b bits
             wire [SHIFT_B:0] px_low = {1'b0, px_in[SHIFT_B-1:0]} + {1'b0, px_term[SHIFT_B-1:0]} + {{SHIFT_B{1'b0}}, px_carry};
@@ -72,9 +67,9 @@ module phasor (
             wire [17:0] px_add_a = py_shift_b ^ {18{dir_b}};
             wire [17:0] px_add_b = py_term_shift_b ^ {18{dir_b}};
             wire px_add_carry = py_low_carry ^ dir_b;
-            wire [17:0] py_add_a = px_shift_b ^ {18{~dir_b_y}};
-            wire [17:0] py_add_b = px_term_shift_b ^ {18{~dir_b_y}};
-            wire py_add_carry = px_low_carry ^ ~dir_b_y;
+            wire [17:0] py_add_a = px_shift_b ^ {18{~dir_b}};
+            wire [17:0] py_add_b = px_term_shift_b ^ {18{~dir_b}};
+            wire py_add_carry = px_low_carry ^ ~dir_b;
 
             wire [35:0] px_save = compress(px_in, px_term, px_add_a, px_carry);
             wire [35:0] px_last = compress(px_save[17:0], px_save[35:18], px_add_b, px_add_carry);
@@ -83,7 +78,7 @@ module phasor (
 
             if (k < 7) begin : rotate
                 wire [17:0] px_b = px_last[17:0] + px_last[35:18] + {17'd0, dir_b};
-                wire [17:0] py_b = py_last[17:0] + py_last[35:18] + {17'd0, ~dir_b_y};
+                wire [17:0] py_b = py_last[17:0] + py_last[35:18] + {17'd0, ~dir_b};
 
                 reg [17:0] px_out;
                 reg [17:0] py_out;
@@ -103,7 +98,7 @@ module phasor (
             end else begin : finish
                 // p and 3 - p from the same operands, 3 - p as complements plus 4
                 wire [17:0] px_end = px_last[17:0] + px_last[35:18] + {17'd0, dir_b};
-                wire [17:0] py_end = py_last[17:0] + py_last[35:18] + {17'd0, ~dir_b_y};
+                wire [17:0] py_end = py_last[17:0] + py_last[35:18] + {17'd0, ~dir_b};
 
                 wire [35:0] px_negate_save = compress(~px_in, ~px_term, ~px_add_a, ~px_carry);
                 wire [35:0] px_negate_fold = compress(px_negate_save[17:0], px_negate_save[35:18], ~px_add_b, ~px_add_carry);
@@ -113,7 +108,7 @@ module phasor (
                 wire [35:0] py_negate_save = compress(~py_in, ~py_term, ~py_add_a, ~py_carry);
                 wire [35:0] py_negate_fold = compress(py_negate_save[17:0], py_negate_save[35:18], ~py_add_b, ~py_add_carry);
                 wire [35:0] py_negate_last = compress(py_negate_fold[17:0], py_negate_fold[35:18], 18'd4, 1'b0);
-                wire [17:0] py_negate = py_negate_last[17:0] + py_negate_last[35:18] + {17'd0, dir_b_y};
+                wire [17:0] py_negate = py_negate_last[17:0] + py_negate_last[35:18] + {17'd0, dir_b};
 
                 always @(posedge clk) begin
                     if (!rst_n) begin
