@@ -3,8 +3,9 @@
 # eco_vt.tcl decides the swaps in a session that has extracted the wires,
 # which reorders them and drops the router's patches, so it writes only the
 # list. This session reads the routed database, which it has not extracted,
-# swaps each listed cell to the SLVT twin of its old master, ties the supplies
-# and writes the result. The swap changes no wire.
+# swaps each listed cell to the SLVT twin of its old master, or a clock buffer
+# to the slower twin that its line names, ties the supplies and writes the
+# result. The swap changes no wire.
 #
 # ABALONE_ECO_IN and ABALONE_ECO_OUT: the databases; ABALONE_ECO_SWAPS: the
 # list (instance and old master on each line), all under the results folder.
@@ -17,12 +18,13 @@ set handle [open $::env(RESULTS_DIR)/$::env(ABALONE_ECO_SWAPS)]
 set lines [split [read $handle] "\n"]
 close $handle
 set swapped 0
+set skewed 0
 foreach line $lines {
     if {[string trim $line] eq ""} continue
-    if {[llength $line] != 2} {
+    if {[llength $line] != 2 && [llength $line] != 3} {
         error "eco_vt_apply: unreadable line in the swap list: $line"
     }
-    lassign $line name original
+    lassign $line name original target
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "eco_vt_apply: no instance $name"
@@ -30,14 +32,24 @@ foreach line $lines {
     if {[[$inst getMaster] getName] ne $original} {
         error "eco_vt_apply: $name is [[$inst getMaster] getName], the list says $original"
     }
-    set twin [slvt_twin $original]
-    if {$twin eq "NULL"} {
-        error "eco_vt_apply: $original has no SLVT twin"
+    if {[llength $line] == 2} {
+        set twin [slvt_twin $original]
+        if {$twin eq "NULL"} {
+            error "eco_vt_apply: $original has no SLVT twin"
+        }
+        incr swapped
+    } else {
+        # a clock buffer made slower, to the master that the list names
+        set twin [[ord::get_db] findMaster $target]
+        if {$twin eq "NULL" || ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $original -> stem] ||
+            ![string match ${stem}* $target]} {
+            error "eco_vt_apply: $name: $target is no threshold twin of $original"
+        }
+        incr skewed
     }
     $inst swapMaster $twin
-    incr swapped
 }
-puts "eco_vt_apply: $swapped cells swapped to SLVT"
+puts "eco_vt_apply: $swapped cells swapped to SLVT, $skewed clock buffers made slower"
 
 # Cells that earlier stages added without their supplies are tied here too,
 # which changes no wire.

@@ -145,10 +145,11 @@ eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_4_eco.odb,$(ECO_COMMANDS))
 
 # ECO_STEPS: route (eco.tcl: repair with new wires, routed again) and vt
-# (eco_vt.tcl: SLVT swaps on failing setup paths decided on an extraction,
-# eco_vt_apply.tcl: the swaps made on the unextracted database, no wire
-# changes, then eco_vt_guard.tcl in each mode: swaps on paths short of hold at
-# the fast corner taken back), in order. No session that extracts may write
+# (eco_vt.tcl: SLVT swaps on failing setup paths, and slower clock-tree buffers
+# above the registers that capture the paths left failing, decided on an
+# extraction; eco_vt_apply.tcl: the swaps made on the unextracted database, no
+# wire changes; then eco_vt_guard.tcl in each mode: swaps on paths short of
+# hold at the fast corner taken back), in order. No session that extracts may write
 # the database that goes on: the extraction reorders the wires and drops the
 # router's patches (eco_vt.tcl says more).
 # The route step's detailed routing has not yet finished in a test, so the
