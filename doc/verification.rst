@@ -35,15 +35,23 @@ Checks
        out of each after exactly its length; fails on a cut chain
      - ``make gatesim``
    * - divider phases
-     - on the RTL and on the final netlist, every clk_half and clk_qtr edge
-       falls on the clk_core edge that the SDC assumes and half_phase marks it,
-       after resets and after a shift
+     - on the RTL and on the final netlist, from 64 random starts
+       (``tests/cases/divider_phase_seeds.txt``), every clk_half and clk_qtr
+       edge falls on the clk_core edge that the SDC assumes, and half_phase
+       marks it from 12 clk_core edges into the power-up reset on, while rst_n
+       is still low, through resets, and from 12 edges into the reset after a
+       shift; at least one start must have a divider out of step with its copy
+       and no change at the flops that see rst_n
      - ``make gatesim``
 
 Each of our own scripts has a self-test that breaks its input and must see
-the check fail. The scan flush cuts chain 3, and the divider-phase simulation
-removes the divider's clear. The coverage script fails on a threshold over
-100% and on a missing tool or coverage file.
+the check fail. The scan flush cuts chain 3. The divider-phase simulation
+removes the clk_half divider's clear, and on the RTL it also runs a copy
+with the clear of RTL freeze (a clear only on a change of rst_n, which
+leaves a divider that powered up out of step as it is until rst_n's
+release) and a copy with the clk_qtr divider's output inverted. The coverage
+script fails on a threshold over 100% and on a missing tool or coverage
+file.
 
 Coverage
 --------
@@ -55,8 +63,9 @@ kit cell models are not counted, nor are 31 points that Verilator removes as
 constant in the LANES functions.
 
 The bench reaches 99.3% of lines (1,343 of 1,352) and 98.8% of branches
-(563 of 570), from ``scripts/coverage.sh`` at commit fdac790. Signoff's
-coverage check on the same commit gives the same figures. Seven points
+(563 of 570), from ``scripts/coverage.sh`` at commit fdac790, and the same
+at commit 22ada66, whose RTL differs in the divider clear. Signoff's
+coverage check on fdac790 gives the same figures. Seven points
 are not reached, and none can be reached in functional mode.
 
 .. list-table::
@@ -84,8 +93,11 @@ Mutants
 -------
 
 Signoff's mutants check on the bench of commit cca014a caught 27 of 30 over
-all modules and 16 of 20 in control logic, against 26 and 14. Seven mutants survive. Six of them change nothing
-that the ports show, for the reasons below, and one is open.
+all modules and 16 of 20 in control logic, against 26 and 14. On the RTL of
+commits 234a10d and 22ada66 it gives the same counts and the same seven
+survivors.
+Six of them change nothing that the ports show, for the reasons below, and
+one is open.
 
 .. list-table::
    :header-rows: 1
@@ -112,13 +124,15 @@ that the ports show, for the reasons below, and one is open.
      - The shadow reaches the active table only through a table load, which
        the solver raises only after rewriting the whole shadow. rst_n resets the
        active table directly.
-   * - ``clock_reset.v:99``, qtr_divider inverted
+   * - ``clock_reset.v:106``, qtr_divider inverted
      - clk_qtr then rises one clk_core cycle earlier in its period. Every
        crossing is a level handshake, so in zero-delay simulation only the
        READY, ARREADY and AWREADY rise after rst_n moves, and it stays within
-       the bound that the interface gives. The divider-phase simulation checks
-       that each clk_qtr edge is a clk_half edge, but it has not been run
-       against this mutant.
+       the bound that the interface gives. The bench cannot see it; the
+       divider-phase simulation does: its self-test on a copy of the RTL with
+       this mutant fails in all 64 runs, the first error at clk_core edge 1
+       (clk_qtr rose on an edge where clk_half did not), at commits 234a10d
+       and 22ada66.
    * - ``solver_divider.v:52``, bit 48 of the remainder stuck at 0
      - Open. It changes a coefficient only when a row's numerator passes
        2^48, which the specification's bounds rule out for row 0 and leave
