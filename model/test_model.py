@@ -214,10 +214,16 @@ class Solver(unittest.TestCase):
         self.assertGreater(self.r4_worst(1, [4]), 1000)
 
 
+# inputs in tests/cases that no generator writes: the divider-phase seeds
+HAND_WRITTEN = {"divider_phase_seeds.txt"}
+
+
 class Cases(unittest.TestCase):
     def test_committed_cases_match_generator(self):
         committed = {}
-        for name in sorted(os.listdir(gen_cases.CASE_DIR)):
+        names = set(os.listdir(gen_cases.CASE_DIR))
+        self.assertTrue(HAND_WRITTEN <= names, "missing from tests/cases: %s" % sorted(HAND_WRITTEN - names))
+        for name in sorted(names - HAND_WRITTEN):
             with open(os.path.join(gen_cases.CASE_DIR, name), "rb") as f:
                 committed[name] = hashlib.sha256(f.read()).hexdigest()
         with tempfile.TemporaryDirectory() as scratch:
