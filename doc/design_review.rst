@@ -51,14 +51,23 @@ Findings
        synchronizer asserts, and half_phase comes from their next state. The
        divided clocks run through the reset, and all domains leave it on one
        clk_qtr edge. rst_n does not reset the AXI slave (Clocks and resets).
+       While rst_n is asserted the dividers are also cleared in each cycle in
+       which their copies end a clk_qtr period, which changes nothing for
+       dividers in step and brings dividers that powered up out of step into
+       step, since a power-up with rst_n already low gives the synchronizer
+       no change to clear on (found by signoff gatesim on run 12a's final
+       netlist; commit 234a10d).
      - bench run test=reset_core (each clk_core phase of a clk_qtr period,
        during AXI traffic, with a load pending, access in the first cycle
-       after release), signoff slack (pulse width)
-     - bench passes (5feb3c7); pulse width not yet judged. Open: signoff
-       gatesim on run 12a's final netlist fails with one of its four initial
-       states, in which the clk_half divider and its copy power up out of
-       step and reset_seen starts low, so that the dividers are not cleared
-       before rst_n is released while the AXI slave already runs
+       after release), the divider-phase simulation (64 random starts,
+       half_phase judged from 12 clk_core edges into the power-up reset),
+       signoff gatesim, signoff slack (pulse width)
+     - bench passes (22ada66); the divider-phase simulation passes on the RTL
+       (22ada66), and its copy with the clear of 5feb3c7 fails; pulse width
+       passes at every corner and mode (runs 12a and 14); signoff gatesim
+       passes on run 14's synthesized and final netlists from all four
+       initial states (16 items), where run 12a's final netlist failed with
+       seed2
    * - R3
      - The solver warm-started from ``u_coef``, which has no reset. At gate
        level it starts random, four sweeps from there give a table unlike the

@@ -25,6 +25,8 @@ run   stage      commit       WNS       TNS        hold WNS  overflow   DRC     
 11    global rt. 28a3407+     stopped   \-         \-        \-         \-        \-           r12_half_pitch_grid
 12a   sign-off   28a3407      -15.8     -54.6      +5.4      0          0         18,498       r12_half_pitch_grid
 12b   global rt. 28a3407+     failed    \-         \-        \-         \-        \-           r12_half_pitch_grid
+13    clock tree 234a10d      -93.3     -2,141     \-        \-         \-        \-           r14_divider_clear
+14    sign-off   110e2f6      +10.1     0          -0.9      0          0         18,488       r14_divider_clear
 ===== ========== ============ ========= ========== ========= ========== ========= ============ ======================
 
 Run 1a is LANES 1 and run 1b LANES 2, on the RTL of the working tree after
@@ -71,4 +73,15 @@ in repair_timing. Run 12a repeats run 10 on a new machine from a clean
 build, to the same global route, routing and ECO figures; its slack is the
 whole ``signoff run``'s (setup in func at SS; hold at FF on registers in both
 modes), its DRC count sign-off's routing check (0) and its area the cell
+area that sign-off reports.
+
+Run 13 synthesized commit 234a10d (the divider clear, and a second register
+for each phasor direction) and was stopped in its clock-tree stage; its
+slack is the flow's after the stage's setup repair, with ideal clocks
+replaced by the tree and estimated wires.
+
+Run 14 builds the RTL of 22ada66 (run 12a's with the divider clear mended)
+through the stages of 110e2f6. Its slack is the whole ``signoff run``'s
+(setup in func at SS; hold at FF, -0.9 ps in func and in shift on one scan
+link), its DRC count sign-off's routing check (0) and its area the cell
 area that sign-off reports.

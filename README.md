@@ -24,59 +24,71 @@ are in `doc/`.
 
 ## Targets and results
 
-Figures come from the runs in `runs/`, each with its record there. Run 12a is
-the latest: run 8's synthesis (the one that keeps equal registers apart)
-through the stages of commit 28a3407, with a whole `signoff run` in both modes
-and our own scripts. Run 8, the stages of fa3347a, was the first with
+Figures come from the runs in `runs/`, each with its record there. Run 14 is
+the latest: the RTL of commit 22ada66 (run 12a's RTL with the divider clear
+mended) through the stages of commit 110e2f6, with a whole `signoff run` in
+both modes and our own scripts. Run 12a, before it, took run 8's synthesis
+through the stages of 28a3407. Run 8, the stages of fa3347a, was the first with
 `make signoff` run end to end in one command. Sign-off times one corner a
 session, on parasitics extracted from the final layout; the macros' views are
 typical only.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| period, clk_core, SS | 889 ps | setup -15.8 ps in func at SS on 5 of 24,005 endpoints (u_cordic directions[8] to the phasor's stage 4), +140.3 at TT, +183.5 at FF; run 8 met it at +3.9 ps | run 12a, signoff slack |
-| hold, SS and FF, both modes | 0 ps | met: +28.6, +15.2 and +5.4 ps at SS, TT and FF in func; +13.6, +10.5 and +5.4 ps in shift | run 12a, signoff slack |
-| insertion delay, SS | 350 ps clk_core and clk_rx, 420 ps clk_half and clk_qtr | maximum 362.2, 453.9, 512.2 and 220.7 ps (clk_core, clk_half, clk_qtr, clk_rx), mean 279.6, 386.7, 427.0 and 218.3: missed but for clk_rx; at FF all met (229.4, 287.8, 330.5, 153.6) | run 12a, `scripts/clock_report.tcl`, func |
-| skew within a clock | 80 ps | 102.9, 81.4, 101.2 and 4.8 ps at SS (59.9, 55.8, 74.1 and 5.9 at FF): missed at SS but for clk_rx | run 12a, clock report |
-| crossing pairs | within 80 ps, aim 40 | at SS in func: core to half 95.4 ps, half to core 116.6, core to qtr 97.2, qtr to core 161.9 (1,897 of 1,898 over 80); at FF the first three meet 80 ps (56.2, 65.1, 57.5) and qtr to core reaches 96.3: missed | run 12a, clock report |
-| clock-pin slew, TT | 60 ps | 39.1 ps at the worst pin: met (run 9: 78.1 ps at a register left on a trunk net) | run 12a, signoff clocks |
-| gate-level simulation | | the synthesized netlist passes with all four initial states; the final netlist fails every test with one of them (seed2) at 31 ns: missed | run 12a, signoff gatesim |
-| worst slack between clk_core, clk_half, clk_qtr | met | every direction met at SS and FF; least core to half setup at SS, +63.4 ps at u_cap_fb1's wd_in[12], and qtr to core hold at FF, +52.9 ps | run 12a, `scripts/slack_table.tcl` |
+| period, clk_core, SS | 889 ps | met: setup +10.1 ps in func at SS, +181.1 at TT, +214.1 at FF; in shift +789.5, +793.6 and +795.7 (run 12a: -15.8 ps in func at SS) | run 14, signoff slack |
+| hold, SS and FF, both modes | 0 ps | +15.4, +4.8 and -0.9 ps at SS, TT and FF in func; +9.2, +4.8 and -0.9 ps in shift: missed at FF by 0.9 ps on one scan link (u_table/table_b[755] to thresholds[79]'s SI), the row in `signoff/pending` | run 14, signoff slack |
+| insertion delay, SS | 350 ps clk_core and clk_rx, 420 ps clk_half and clk_qtr | maximum 382.5, 457.9, 513.6 and 220.1 ps (clk_core, clk_half, clk_qtr, clk_rx), mean 293.0, 390.5, 424.9 and 217.0: missed but for clk_rx; at FF all met (242.8, 294.6, 331.9, 151.4) | run 14, `scripts/clock_report.tcl`, func |
+| skew within a clock | 80 ps | 111.6, 84.5, 107.3 and 6.4 ps at SS (70.5, 63.1, 76.7 and 5.6 at FF): missed at SS but for clk_rx | run 14, clock report |
+| crossing pairs | within 80 ps, aim 40 | at SS in func: core to half 75.5 ps, half to core 108.3, core to qtr 99.1, qtr to core 149.6 (1,897 of 1,898 over 80); at FF the first three meet 80 ps (55.1, 62.0, 57.1) and qtr to core reaches 88.3 (758 over 80): missed | run 14, clock report |
+| clock-pin slew, TT | 60 ps | 40.6 ps at the worst pin (u_capture/fb0_wdata[11]): met | run 14, signoff clocks |
+| gate-level simulation | | both netlists pass every test from all four initial states (16 of 16); run 12a's final netlist failed with seed2 | run 14, signoff gatesim |
+| worst slack between clk_core, clk_half, clk_qtr | met | every direction met at SS and FF; least core to half setup at SS, +45.0 ps at u_cap_fb1's wd_in[37], and qtr to core hold at FF, +56.3 ps | run 14, `scripts/slack_table.tcl` |
 | latency | at most 22 clk_core cycles | 18, equal for the envelope | signoff bench |
 | correlation throughput | corr_cycles_per_sample x mac_lanes / 2 at most 210 | 377 x 1 / 2 = 188.5 | signoff bench |
-| cells | about 52,000 placed (estimate); the limit is 104,000 and synthesis may hold 1.5 times that | 130,569 synthesized (signoff size passes), 143,772 placed after routing | run 12a |
-| starting utilization | 53% | 53.2% | run 12a, `scripts/design_stats.tcl` |
-| SLVT share | at most 35% of cells | 18.8% after routing (27,069 of 143,772) | run 12a, design statistics |
-| die | | 278.27 x 140.135 um, 38,995 um2 | run 12a, signoff |
-| power | | 98.9 mW at SS on the workload, 49.1 mW of it the macros' | run 12a, signoff power |
-| IR drop | 2% a rail | 1.42% VSS (8.96 mV), 1.57% VDD (9.89 mV), worst at u_bank1: met (run 9, with the M8 and M9 straps twice as far apart: 2.90% and 2.76%) | run 12a, signoff ir |
-| coverage | 90% of lines and branches | 99.3% and 98.8% | signoff coverage, run 12a |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff mutants, run 12a |
-| routing | no overflow, no DRC violation | global route overflow 0; the detailed router ends with 0 violations, and sign-off's routing check finds none | run 12a |
-| DRC, LVS | clean | signoff drc passes (84 of 420 windows) and signoff lvs passes | run 12a |
-| antenna | | not judged: the kit has no antenna rules (signoff antenna N/A) | run 12a |
+| cells | about 52,000 placed (estimate); the limit is 104,000 and synthesis may hold 1.5 times that | 130,572 synthesized (signoff size passes), 143,839 placed after routing | run 14 |
+| starting utilization | 53% | 53.2% | run 14, `scripts/design_stats.tcl` |
+| SLVT share | at most 35% of cells | 19.1% after routing (27,446 of 143,839) | run 14, design statistics |
+| die | | 278.272 x 140.136 um, 38,996 um2 | run 14, signoff |
+| power | | 98.5 mW at SS on the workload, 49.1 mW of it the macros' | run 14, signoff power |
+| IR drop | 2% a rail | 1.42% VSS (8.96 mV), 1.57% VDD (9.88 mV), worst at u_bank1: met | run 14, signoff ir |
+| coverage | 90% of lines and branches | 99.3% and 98.8% | signoff coverage, run 14 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff mutants, run 14 |
+| routing | no overflow, no DRC violation | global route overflow 0; the detailed router ends with 0 violations, and sign-off's routing check finds none | run 14 |
+| DRC, LVS | clean | signoff drc passes (84 of 420 windows) and signoff lvs passes | run 14 |
+| antenna | | not judged: the kit has no antenna rules (signoff antenna N/A) | run 14 |
 
 ## State
 
 The block is not signed off. The flow runs from the RTL to GDS: synthesis,
 floorplan, placement with scan stitched by location, clock trees with our own
 root, balance and crossing-pad stages, hold repair in both modes before and
-after the pads, routing, an SLVT-swap ECO and fill.
+after the pads, routing, an ECO that swaps cells on failing setup paths to
+SLVT and, where none is left, makes clock-tree buffers above the capture
+slower, and fill.
 
-Run 12a's final database routes clean and passes DRC, LVS, the netlist
-checks (rtl, equiv, structure), electrical limits, power, IR drop (1.57% at
-worst), clock-pin slew (39.1 ps) and hold in every mode and corner. Two
-items miss, each a row in `signoff/pending` with its figure: setup in func
-at SS by 15.8 ps on five endpoints, and the bench on the final netlist with
-one of gatesim's four initial states. Against run 9, the M8 and M9 straps at
-half their pitch brought the drop under 2%, and moving registers off the
-trunk nets of the tree brought the clock-pin slew under 60 ps; turning
-buffer removal back on at global route did not recover the setup that run 8
-had. What is to be tried next is in the open items.
+Run 14's final database routes clean and passes DRC, LVS, the netlist
+checks (rtl, equiv, structure), gatesim (the bench on both netlists from all
+four initial states), electrical limits, power, IR drop, clock-pin slew and
+setup in every mode and corner (+10.1 ps in func at SS). One item
+misses, a row in `signoff/pending` with its figure: hold at FF, by 0.9 ps in
+func and in shift, on one scan link. Against run 12a, the mended divider
+clear passes gatesim, and run 14's placement met setup without the ECO
+having to act: its clock-tree step, which closed run 12a's setup miss when
+tried on that database, found nothing to do. What is to be tried next is in the
+open items.
 
-RTL freeze: the RTL (`rtl/`) is frozen at commit 5feb3c7, unchanged since.
-Coverage reached 99.3% of lines and 98.8% of branches on it. A later change
-to the RTL needs a reason from a report, a review finding or a failing test.
+RTL freeze: the RTL (`rtl/`) was frozen at commit 5feb3c7. Coverage
+reached 99.3% of lines and 98.8% of branches on it. A later change to the
+RTL needs a reason from a report, a review finding or a failing test. One
+change has been made since, for a failing test: signoff gatesim on run 12a's
+final netlist failed with one of its initial states, because the divider
+clear missed a power-up with rst_n already low (the open items say more).
+Commit 234a10d mends the clear in `rtl/clock_reset.v`; the same commit also
+gave the phasor's directions a second register for a setup miss in run 12a's
+sign-off report, and 22ada66 takes that part back, since it moved the
+synthesis of an unchanged unit (run 13). The RTL now differs from 5feb3c7 in
+`rtl/clock_reset.v` alone, and coverage on it is 99.3% of lines (1,343 of
+1,352) and 98.8% of branches (563 of 570), from `make coverage` at 22ada66.
 
 ## Tools
 
@@ -124,70 +136,92 @@ so nothing else of size should run beside it.
   builder and the solver about 12,000 each. LANES is 1, the count nearest the
   estimate. The RTL was frozen without an area rework.
 - Divided trees. The divider flops sit on the clk_core root ahead of its
-  tree (34.2 ps at SS in run 12a), but clk_half and clk_qtr then get trees
-  as deep as clk_core's, so their means end 107 and 147 ps after clk_core's
-  (279.6, 386.7 and 427.0 ps at SS after routing in run 12a), and the
+  tree (34.1 ps at SS in run 14), but clk_half and clk_qtr then get trees
+  as deep as clk_core's, so their means end 98 and 132 ps after clk_core's
+  (293.0, 390.5 and 424.9 ps at SS after routing in run 14), and the
   insertion, skew and crossing-pair targets are missed. On run 9's tree at
   SS with estimated wires, the divided roots stand near 188 ps (the
   divider's CLK to QN 70 ps, the inverter, the BUFx4 after it, the AO22 mux
   and the BUFx16f root buffer), and the trees below them take 200 to 225 ps.
   The latest sinks are the macros: each macro's own clock buffer (a BUFx12
-  into 25 to 50 fF) adds about 50 ps, so u_coef's clk (512.2 ps) and
-  u_bank3's rclk (453.9 ps) set clk_qtr's and clk_half's insertion. Moving
+  into 25 to 50 fF) adds about 50 ps, so u_coef's clk (513.6 ps) and
+  u_bank1's rclk (457.9 ps) set clk_qtr's and clk_half's insertion in run
+  14. Moving
   those buffers one level up by hand on run 9's tree, timed on estimated
   wires, took clk_half's skew from 96.3 to 71.9 ps and clk_qtr's from 106.8
   to 70.5; it was not built into the flow. Meeting the 80 ps pair target and
   the ceilings together needs divided trees about 70 to 90 ps shallower than
   clk_core's, or a faster clk_core tree with a delay at its root; neither
   has been built. Sign-off's port-skew items and every crossing's slack pass
-  (run 12a).
+  (run 14).
 - Crossing pairs. The pads cover only clk_core registers that launch into a
   divided clock. The registers that capture from one, the active table above
   all, keep the whole gap, since a pad there would cut the real-time path's
   setup.
-- Setup in func at SS, -15.8 ps on 5 endpoints in run 12a: the launching
-  register u_cordic/directions[8] is clocked about 40 ps after its captures
-  (px_out[13] to [17] of the phasor's stage 4), every cell on the path is
-  SLVT, and the path has 29 cells. The two clocks part right below
-  clkbuf_0_core_clk_regs, and every stage of the launch's branch is the
-  slower of its pair (the record of run 12). Buffer removal at global route,
-  back on since 28a3407, removed one buffer and did not move this path; the
-  repair there stayed at -28.1 ps on it for its whole run. A step that moves
-  late-launching registers to an earlier leaf of their own tree within 40 um
-  was tried twice (runs 11 and 12b): it moved 9 and 10 other registers and
-  left directions[8] where it was (in run 12b, by the step's own tests, for
-  want of a leaf 10 ps earlier within 40 um), and run 12b's form, after
-  repair_design, stopped repair_timing with EST-0104. It is not in the flow.
-  What is left: balance clk_core's quarters (its skew is over 100 ps at SS),
-  or a useful-skew move that reaches further up the tree.
-- Gate-level simulation on the final netlist. Signoff's gatesim runs the
-  bench on each netlist with four initial states. In run 12a the synthesized
-  netlist passes with all four and the final netlist with three; with seed2
-  every test fails at 31 ns, when arready rises on a clk_core edge that is
-  no clk_half edge. Run 9's final netlist passed with all four. Our own
-  divider-phase simulation and scan flush pass on run 12a's final netlist. A
-  copy of signoff's seed2 simulation with a print of the clock and reset
-  flops added (a scratch build, not kept) shows the cause: the power-up
-  state has the clk_half divider and its copy out of step, so half_phase is
-  high in the cycles that end on clk_half's falling edge, and reset_seen
-  starts at 0 under rst_n, so no clear comes until rst_n is released (29
-  ns). The bench releases s_axi_aresetn first (11 ns), and the AXI slave,
-  which rst_n does not reset, runs against the wrong half_phase until then.
-  This is a fault of the RTL's power-up (`rtl/clock_reset.v`, the divider
-  clear), not of the layout; the netlists differ only in the initial values
-  that their flops draw under one seed. A mend to weigh, not yet made or
-  simulated: a clear in each reset cycle in which the copy is about to go
-  low, which would leave a divider in step unchanged and hold one out of
-  step low for one more cycle, with no short pulse. It changes the RTL after
-  freeze, for the reason above, and needs the whole flow again.
-- Hold margins. Registers meet hold at FF by 5.4 ps in both modes in run 12a
-  (7.0 ps in run 9), and rx_out met it in mode shift by 7.4 ps at FF in run
-  9, after the slow-corner pass that asks the outputs for 40 ps more.
+- Setup in func at SS. Run 12a missed it by 15.8 ps on 5 endpoints:
+  u_cordic/directions[8] is clocked about 40 ps after its captures
+  (px_out[13] to [17] of the phasor's stage 4), the two clocks part right
+  below clkbuf_0_core_clk_regs with every stage of the launch's branch the
+  slower, and all 29 cells on the path are SLVT (the record of run 12). The
+  ECO's vt step (`flow/eco_vt.tcl`) now also makes the capture clock later
+  where no cell is left to swap: a buffer of the tree above the capturing
+  register takes a slower threshold voltage (same footprint and pins, no
+  wire change), first the leaf and then the buffer one level up, and keeps
+  it only if the worst setup over every register below it rises and their
+  hold at SS keeps 5 ps; `flow/eco_vt_guard.tcl` takes back a swap whose
+  registers miss hold at FF in either mode. On run 12a's routed database it
+  made 5 leaf buffers RVT and 2 level-5 buffers LVT, none taken back, and
+  `signoff run --only slack` on that database passed (setup +3.6 ps, hold
+  +5.4 ps; a scratch configuration pointing at it). In run 14 it had nothing
+  to do: the ECO's extraction read +10.1 ps, at the 10 ps aim, and sign-off
+  reads the same, so the step has not yet acted in a run of the flow. The margin is
+  thin, and a clk_core tree whose quarters agree (its skew is over 100 ps at
+  SS) would make the step unneeded. A step that moved late-launching
+  registers to earlier leaves was tried in runs 11 and 12b and is not in the
+  flow (the record of run 12).
+- Synthesis of pd_datapath depends on other units. With a second register
+  for each of the phasor's directions (234a10d), pd_datapath, whose RTL did
+  not change, came out of synthesis 643 cells smaller and slower: a timing
+  run on the synthesized netlist at SS with ideal clocks and no wires (a
+  scratch script, not in the repository) gave u_datapath -40.0 ps with 457
+  endpoints under 60 ps, against +72.6 ps and none for the RTL of 22ada66,
+  and run 13's placement repair ended at -61.6 ps on 749 endpoints, the
+  worst a 38-bit add (pair_re0) mapped as a chain of 12 MAJ cells. ABC's
+  delay target at 700 ps instead of 889 gave the same netlist. The cause is
+  not found, so the duplication was taken back (22ada66) and its setup
+  miss left to the ECO; a later RTL change should be checked the same way.
+- Power-up of the dividers, mended in 234a10d. Signoff gatesim on run 12a's
+  final netlist failed with its seed2 initial state: the clk_half divider
+  and its copy powered up out of step, reset_seen started low under rst_n,
+  so no clear came before rst_n's release, and the AXI slave, released
+  first by s_axi_aresetn, ran against the wrong half_phase. The clear now
+  also fires in each reset cycle in which the copies end a clk_qtr period,
+  which changes nothing for dividers in step. The divider-phase simulation
+  now judges half_phase from 12 clk_core edges into the power-up reset, over
+  64 random starts; on the RTL 25 of them start a divider out of step, 2
+  with no change at the flops that see rst_n, and its copy with the old
+  clear fails (seed 40, at edge 13). Run 14's final netlist passes signoff gatesim
+  with all four initial states (16 of 16 items), and the divider-phase
+  simulation on it passes, 28 of its 64 starts out of step, 2 with no change
+  at the flops that see rst_n.
+- Hold at FF, -0.9 ps in run 14, in func and in shift, on one of 24,005
+  endpoints: the scan link from u_table/table_b[755]'s QN to
+  u_table/thresholds[79]'s SI, a register-to-register connection with no
+  cell on it between two gated branches of clk_core; the threshold bank's
+  branch has four delay buffers and its clock arrives 27.5 ps after the
+  table's. The hold repair after the tree met every endpoint by its 10 ps
+  margin on estimated wires, and routing took the rest. The ECO's guard only
+  takes swaps back, and finds no cell on the path to act on. What would meet
+  it: a hold buffer on the link in a routing ECO (`flow/eco.tcl`, not in
+  use, below), a slower launching register weighed against its setup at SS,
+  or a scan order that keeps links inside one gated branch. Run 12a met hold
+  at FF by 5.4 ps in both modes; rx_out met it in mode shift by 7.4 ps at FF
+  in run 9, after the slow-corner pass that asks the outputs for 40 ps more.
 - The routing ECO (`flow/eco.tcl`) is not in use: it extracts and then writes
   the database, which drops the router's patches, and its detailed route
   needs about 37 GB. It needs the split that the SLVT-swap step now has.
 - Detailed routing needs up to 44 GB (run 8, 12 threads; 41.7 GB in run 9,
-  44.4 GB in run 12a), near the machine's 47 GB, and its first pass leaves
+  44.4 GB in run 12a, 44.0 GB in run 14), near the machine's 47 GB, and its first pass leaves
   about 37,000 violations, most of them M2 end-of-line keep-outs; run 9
   converged to 0 in seven passes (63 minutes). M2 and M3 carry two thirds of
   the wire while M5 to M7 stay under 10% used: global-route layer
@@ -207,9 +241,9 @@ so nothing else of size should run beside it.
   the parameter, so LANES 2 and 3 rest on the engine's own unit test.
 - One surviving mutant (the divider's remainder bit 48) is neither killed nor
   shown equivalent (ABALONE-DPD verification, Mutants).
-- CI takes about 30 minutes, over the 20 aimed at, since it runs the flow
-  through placement; a clean clone of 28a3407 took 48 minutes on the
-  machine of run 12a.
+- CI takes about 30 to 50 minutes, over the 20 aimed at, since it runs the
+  flow through placement; a clean clone of 4321743 took 36 minutes at 7
+  flow threads, beside run 14's clock-tree and global-route stages.
 - In mode shift, with scan_en held at 1, OpenSTA passes no rising edge
   through the clock gates, so 5,828 gated registers go untimed in a session
   that holds it.
