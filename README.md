@@ -72,8 +72,8 @@ four initial states), electrical limits, power, IR drop, clock-pin slew and
 setup in every mode and corner (+10.1 ps in func at SS). One item
 misses, a row in `signoff/pending` with its figure: hold at FF, by 0.9 ps in
 func and in shift, on one scan link. Against run 12a, the mended divider
-clear passes gatesim, and run 14's placement met setup without the ECO
-having to act: its clock-tree step, which closed run 12a's setup miss when
+clear passes gatesim, and run 14 met setup without the ECO having to
+act: its clock-tree step, which closed run 12a's setup miss when
 tried on that database, found nothing to do. What is to be tried next is in the
 open items.
 
@@ -122,7 +122,7 @@ so nothing else of size should run beside it.
 | `sim/` | simulation models of the three SRAM macros |
 | `tb/` | the top-level testbench, its AXI4-Lite checker and the four-state reset check |
 | `model/` | the bit-true reference model and the case generator |
-| `tests/cases/` | inputs and expected values written by the model |
+| `tests/cases/` | inputs and expected values written by the model, and the divider-phase simulation's seeds, written by hand |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | the ORFS configuration and the Tcl flow library |
 | `scripts/` | the project's own checks |
