@@ -128,7 +128,9 @@ shift  FF     +795.7    -0.9
   through the threshold bank's gate and four delay buffers on its branch
   (a scratch timing session at FF in func on the ECO's extraction). Setup
   meets in every mode and corner. The row for it is now in
-  ``signoff/pending``.
+  ``signoff/pending``; ``signoff run --only slack`` on the same final
+  database with that row gives slack OPEN (40 of 42 items, 497 s), so all
+  that fails of the whole run is on the pending list.
 - gatesim: the synthesized and the final netlist pass all eight tests from
   seed1, seed2, seed3 and all ones (16 items).
 - ir: VSS 1.42% (8.96 mV) and VDD 1.57% (9.88 mV), both at u_bank1.
