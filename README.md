@@ -158,7 +158,9 @@ so nothing else of size should run beside it.
   divided clock. The registers that capture from one, the active table above
   all, keep the whole gap, since a pad there would cut the real-time path's
   setup.
-- Setup in func at SS. Run 12a missed it by 15.8 ps on 5 endpoints:
+- Setup in func at SS, met in run 14 (+10.1 ps); kept here for the margin
+  and the ECO step that is untried in a full run. Run 12a missed it by 15.8
+  ps on 5 endpoints:
   u_cordic/directions[8] is clocked about 40 ps after its captures
   (px_out[13] to [17] of the phasor's stage 4), the two clocks part right
   below clkbuf_0_core_clk_regs with every stage of the launch's branch the
