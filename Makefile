@@ -104,9 +104,15 @@ CI_LOGS    = build/ci
 CI_FUNCTION_STEPS = model-test xcheck divider-proof coverage mutants
 CI_FLOW_STEPS     = synth floorplan place_gp
 
-# $(call ci_step,TARGET,VARIANT): one timed step; sets status
+# CI's global placement is neither timing- nor routability-driven. Its checks
+# (unconstrained endpoints, constraints that match nothing, macros, supplies,
+# signoff --early's constraints and taps) don't read the placement's quality,
+# and the two modes took 674 of the flow's 1,731 s on c67b7e0's clean clone.
+CI_FLOW_ARGS = FLOW_ARGS='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0'
+
+# $(call ci_step,TARGET,VARIANT[,MAKE ARGUMENTS]): one timed step; sets status
 ci_step = start=$$(date +%s); \
-    $(MAKE) --no-print-directory -j1 FLOW_VARIANT=$(2) $(1); status=$$?; \
+    $(MAKE) --no-print-directory -j1 FLOW_VARIANT=$(2) $(3) $(1); status=$$?; \
     echo "$(1): $$(( $$(date +%s) - start )) s$$([ $$status -eq 0 ] || echo ', failed')" >> $(CI_LOGS)/times.log
 
 ci:
@@ -134,11 +140,11 @@ ci-flow:
 	@mkdir -p $(CI_LOGS)
 	@for step in $(CI_FLOW_STEPS); do \
 	    echo "== $$step"; \
-	    $(call ci_step,$$step,$(CI_VARIANT)); [ $$status -eq 0 ] || { echo "flow step $$step failed"; exit 1; }; \
+	    $(call ci_step,$$step,$(CI_VARIANT),$(CI_FLOW_ARGS)); [ $$status -eq 0 ] || { echo "flow step $$step failed"; exit 1; }; \
 	done
-	@( $(call ci_step,early_gp,$(CI_VARIANT)); exit $$status ) > $(CI_LOGS)/early.log 2>&1 & early=$$!; \
+	@( $(call ci_step,early_gp,$(CI_VARIANT),$(CI_FLOW_ARGS)); exit $$status ) > $(CI_LOGS)/early.log 2>&1 & early=$$!; \
 	echo "== check_floorplan_gp"; \
-	$(call ci_step,check_floorplan_gp,$(CI_VARIANT)); floorplan_status=$$status; \
+	$(call ci_step,check_floorplan_gp,$(CI_VARIANT),$(CI_FLOW_ARGS)); floorplan_status=$$status; \
 	wait $$early; early_status=$$?; \
 	echo "== early_gp"; cat $(CI_LOGS)/early.log; \
 	[ $$floorplan_status -eq 0 ] && [ $$early_status -eq 0 ]
