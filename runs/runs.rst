@@ -31,7 +31,7 @@ run   stage      commit       WNS       TNS        hold WNS  overflow   DRC     
 15a   clock tree 0a3b562      +10.1     0          repaired  \-         \-        \-           r15_clock_rework
 15    global rt. 04492a5      +10.3     0          repaired  0          stopped   \-           r15_clock_rework
 16    global rt. bf04e08      -12.3     \-         repaired  0          \-        \-           r15_clock_rework
-17    global rt. ace3b23      \-        \-         repaired  0          \-        \-           r15_clock_rework
+17    global rt. ace3b23      +20.0     \-         repaired  0          stopped   \-           r15_clock_rework
 ===== ========== ============ ========= ========== ========= ========== ========= ============ ======================
 
 Run 1a is LANES 1 and run 1b LANES 2, on the RTL of the working tree after
@@ -119,6 +119,9 @@ so that the tree stage could be built again with ace3b23's pads. Its global
 route had no overflow.
 
 Run 17 repeats run 16 from its tree stage with the stages of ace3b23 (the
-shadow leaves' pads ahead of their buffers). Its row gives the first global
-route's overflow; the figures after its global-route repair are not
-recorded here.
+shadow leaves' pads ahead of their buffers). Its slack is the flow's at the
+end of its global-route repair (setup against the repair's 20 ps margin; 45
+hold buffers, none left short of the 10 ps hold margin), and its overflow the
+first global route's. Its detailed route was stopped in pin access twice:
+once by the end of a session, then to start run 18, which builds the same
+stage inputs from a clean checkout.
