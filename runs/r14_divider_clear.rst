@@ -42,6 +42,20 @@ and masters of the add behind pair_re0). The direction registers alone move
 it, and a tighter ABC target does not. Commit 22ada66 takes the direction
 registers back; run 14 synthesizes the RTL of the second row.
 
+The divider clear
+-----------------
+
+Commit 234a10d also fires the divider clear in each reset cycle in which the
+copies end a clk_qtr period, which changes nothing for dividers in step. In run
+12a the clk_half divider and its copy had powered up out of step, and
+reset_seen started low under rst_n, so no clear came before rst_n's release.
+The AXI slave, released first by s_axi_aresetn, then ran against the wrong
+half_phase. The divider-phase simulation now judges half_phase from 12 clk_core
+edges into the power-up reset, over 64 random starts. On the RTL 25 of them
+start a divider out of step, 2 of them with no change at the flops that see
+rst_n, and its copy with the old clear fails (seed 40, at edge 13). Run 14's
+figures on the netlist are under Sign-off below.
+
 The ECO's clock-tree step, on run 12a's database
 ------------------------------------------------
 
@@ -168,3 +182,14 @@ Our own scripts (make targets, beside the sign-off run):
   flops that see rst_n), and its self-tests fail as they must.
 - Four-state reset check and coverage (99.3% of lines, 98.8% of branches)
   pass.
+
+The prefix adders
+-----------------
+
+Commit eeb710c, after run 14, makes pd_datapath's 18 carry-propagate sums
+instances of a Sklansky adder in a module of its own (``prefix_adder``), which
+synthesis keeps and maps on their own. u_datapath then reads +253.2 ps, and
+with 234a10d's direction registers in a scratch copy pd_datapath comes out
+cell for cell the same, so its synthesis no longer depends on the other
+units. The adders cost 3,294 cells and 365 um2. Run 15 is the first build of
+this RTL.

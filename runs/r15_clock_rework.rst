@@ -111,10 +111,16 @@ the difference net by net.
 Run 15 after the tree
 ---------------------
 
-Run 15 takes the RTL of eeb710c through the tree stages of 4a6f084 (clk_half
-with one mid, leaf groups within 30 um, the divided nets held from the tree
-builder) and the crossing pads of ca5c151. Its clock report on ``4_cts.odb``,
-with estimated wires, meets every row at SS and FF in both modes:
+Run 15 takes the RTL of eeb710c (pd_datapath's prefix adders) through the
+tree stages of 4a6f084 (clk_half with one mid, leaf groups within 30 um, the
+divided nets held from the tree builder) and the crossing pads of ca5c151. The
+adders cost 3,294 cells and 365 um2, so the core is sized at 53.6% (320bee8)
+to keep the die inside its goal. Run 15's die is 279.157 x 140.579 um
+(39,244 um2), with a starting utilization of 53.7%, and its placement repair
+ended at +9.9 ps at SS with a 10 ps margin, against -1.6 ps in run 14.
+
+Its clock report on ``4_cts.odb``, with estimated wires, meets every row at SS
+and FF in both modes:
 
 =================== ============================= ============================= =========================
 figure              SS func                       FF func                       SS / FF shift

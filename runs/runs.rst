@@ -125,3 +125,6 @@ hold buffers, none left short of the 10 ps hold margin), and its overflow the
 first global route's. Its detailed route was stopped in pin access twice:
 once by the end of a session, then to start run 18, which builds the same
 stage inputs from a clean checkout.
+
+The record of CI time (``ci_time``) gives the time of CI's steps on clean
+clones, before and after the function checks ran beside the flow.
