@@ -55,19 +55,18 @@ Findings
        which their copies end a clk_qtr period, which changes nothing for
        dividers in step and brings dividers that powered up out of step into
        step, since a power-up with rst_n already low gives the synchronizer
-       no change to clear on (found by signoff gatesim on run 12a's final
-       netlist; commit 234a10d).
+       no change to clear on. Signoff gatesim on run 12a's final netlist
+       found this, and commit 234a10d mends it.
      - bench run test=reset_core (each clk_core phase of a clk_qtr period,
        during AXI traffic, with a load pending, access in the first cycle
        after release), the divider-phase simulation (64 random starts,
        half_phase judged from 12 clk_core edges into the power-up reset),
        signoff gatesim, signoff slack (pulse width)
-     - bench passes (22ada66); the divider-phase simulation passes on the RTL
-       (22ada66), and its copy with the clear of 5feb3c7 fails; pulse width
-       passes at every corner and mode (runs 12a and 14); signoff gatesim
-       passes on run 14's synthesized and final netlists from all four
-       initial states (16 items), where run 12a's final netlist failed with
-       seed2
+     - The bench and the divider-phase simulation pass on the RTL of
+       22ada66, and the simulation's copy with the clear of 5feb3c7 fails. Pulse width passes at every corner and mode (runs 12a and 14).
+       Signoff gatesim passes on run 14's synthesized and final netlists
+       from all four initial states (16 items), where run 12a's final
+       netlist failed with seed2
    * - R3
      - The solver warm-started from ``u_coef``, which has no reset. At gate
        level it starts random, four sweeps from there give a table unlike the
@@ -212,7 +211,7 @@ Findings
        E + 1, with c24 and c25 selected with a and b (Region table load).
      - bench runs test=workload and test=extra (every output across each
        table load equals the old or the new table as a whole, switching
-       once); the worked example itself is not a case
+       once). The worked example itself is not a case
      - passed (bench)
    * - R14
      - Only the thresholds were snapshotted. s_axi_aresetn or a write during
@@ -243,7 +242,7 @@ Clock structure
 After run 14 the divided trees were rebuilt by script (Clock trees). The
 changed plan was worked through once more, in both modes, through reset and
 scan shift, at SS, TT and FF, on two trials of the tree stage with estimated
-wires (runs/r15_clock_rework). These rows are the cases that failed.
+wires (the record of run 15). These rows are the cases that failed.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +268,8 @@ wires (runs/r15_clock_rework). These rows are the cases that failed.
      - own check in post_cts.tcl, seen to fail on the trial's database
        (max_length31410 on half_clk); clock report after the tree and after
        routing, skew at most 80 at SS and FF
-     - open: to be judged on the first routed build of these stages (run 17 met it after the tree, with estimated wires)
+     - open: to be judged on the first routed build of these stages. Run
+       17 met it after the tree, with estimated wires
    * - R23
      - The crossing pads compared each clk_core register with the divided
        clock's mean. With the trees aligned they placed none, while 148
@@ -281,7 +281,7 @@ wires (runs/r15_clock_rework). These rows are the cases that failed.
      - clock report's pair section after routing, SS and FF in both modes
      - open: after run 17's tree, with estimated wires, 73 core to half pairs
        still stand over 40 ps at SS (48.9 ps at worst), since the pads stage
-       rounds a need under 11 ps to no pad; none is over 80
+       rounds a need under 11 ps to no pad. None is over 80
    * - R24
      - Balancing pads clk_core up to the divided means, and a pad of 32 ps
        took clk_core's maximum to 362.0 ps at SS with estimated wires on run
@@ -291,7 +291,8 @@ wires (runs/r15_clock_rework). These rows are the cases that failed.
        most, and clk_half's one-mid tree may end up to about 20 ps later.
        The ceiling is checked after routing.
      - clock report after routing, clk_core's maximum at SS
-     - open: to be judged on the first routed build of these stages (run 17 met it after the tree, with estimated wires)
+     - open: to be judged on the first routed build of these stages. Run
+       17 met it after the tree, with estimated wires
    * - R25
      - Leaf groups were bounded by register count alone. 23 registers over
        57 x 43 um behind a BUFx12 gave 59.3 ps of clock-pin slew at TT with
@@ -300,7 +301,8 @@ wires (runs/r15_clock_rework). These rows are the cases that failed.
      - medium
      - A leaf group is split while it spans more than 30 um, half perimeter.
      - signoff clocks (clock-pin slew at TT) on run 15
-     - open: to be judged on the first routed build of these stages (run 17 met it after the tree, with estimated wires)
+     - open: to be judged on the first routed build of these stages. Run
+       17 met it after the tree, with estimated wires
 
 Settled without a failing case
 ------------------------------

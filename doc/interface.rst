@@ -1,9 +1,9 @@
 ABALONE-DPD interface
 =====================
 
-This is what the transceiver top sees of ``abalone_dpd``: its ports, their
-timing, and the AXI4-Lite registers, with the outcome wherever two requests can
-meet on one register or resource.
+The transceiver top sees ``abalone_dpd`` through the ports below and programs
+it through AXI4-Lite registers. Wherever two requests can meet on one register
+or resource, the outcome is given.
 
 Ports
 -----
@@ -62,16 +62,16 @@ Sample stream
 
 A sample on tx_i, tx_q, tx_env and tx_valid at clk_core edge t appears on
 dac_i, dac_q, dac_env and dac_valid at edge t + 18. A sample with tx_valid low
-is processed as zero, so dac_i and dac_q are zero and dac_valid is low; its
+is processed as zero, so dac_i and dac_q are zero and dac_valid is low. Its
 envelope passes unchanged. The stream never stalls, and no register write
 changes the output except through a table load. After rst_n falls, up to four
-more samples leave the dac ports; from the fifth clk_core edge on, dac_valid is
+more samples leave the dac ports. From the fifth clk_core edge on, dac_valid is
 low and dac_i and dac_q are zero until the stream restarts after the release.
 
 Registers
 ---------
 
-Addresses are byte addresses; bits 1:0 are ignored. Unlisted addresses answer
+Addresses are byte addresses, and bits 1:0 are ignored. Unlisted addresses answer
 SLVERR and read zero. Writes to read-only registers are ignored with OKAY.
 s_axi_wstrb selects the bytes written.
 
@@ -79,7 +79,7 @@ s_axi_wstrb selects the bytes written.
 address name       access  reset      fields
 ======= ========== ======= ========== ====================================================
 0x000   ID         RO      0xAB0D01nn [31:16] 0xAB0D, [15:8] version 1, [7:0] LANES
-0x004   CONTROL    WO      0          [0] START: write 1 to start an adaptation; reads 0
+0x004   CONTROL    WO      0          [0] START, write 1 to start an adaptation, reads 0
 0x008   STATUS     RO, W1C 0x00000000 see below
 0x010   THRESHOLD1 RW      0x1000     [15:0] T1
 0x014   THRESHOLD2 RW      0x2000     [15:0] T2
@@ -109,8 +109,9 @@ bits  name           acc    meaning
 ===== ============== ====== =====================================================
 
 BUSY, READY, PHASE, RESULT and IDENTITY_START belong to the adaptation logic
-and read 0 after rst_n. READY rises once the identity fill is done. START_IGNORED belongs to the slave and is reset by
-s_axi_aresetn. ACC_CYCLES is reset by rst_n.
+and read 0 after rst_n. READY rises once the identity fill is done.
+START_IGNORED belongs to the slave and is reset by s_axi_aresetn. ACC_CYCLES is
+reset by rst_n.
 
 An adaptation
 -------------

@@ -10,9 +10,9 @@ matrix of the model's basis at clk_half, solves for new coefficients at clk_qtr
 and loads them into the real-time path as a region table. A 129-bit receive bus
 crosses the block on clk_rx and touches nothing else.
 
-The block is one flat level, ``abalone_dpd``, in ASAP7. The ports and registers
-are in the interface specification (ABALONE-DPD interface). This document gives
-the function, bit-true, and the implementation plan.
+The block is one flat level, ``abalone_dpd``, in ASAP7. Its ports and
+registers are given in the ABALONE-DPD interface. The function below is
+bit-true, and the implementation plan follows it.
 
 Model
 -----
@@ -89,7 +89,7 @@ threshold Tk   16       unsigned, sample units
 a I, Q         18       signed, sample units
 b I, Q         18       signed, 1.0 = 4096
 coefficient    14       signed, 1.0 = 4096 (range +-8191)
-feedback I, Q  12       signed; y = fb << 4 in sample units
+feedback I, Q  12       signed, y = fb << 4 in sample units
 R, p entry     32 + 32  signed, real and imaginary
 lambda         24       unsigned, in R units, never zero
 ============== ======== =================================================
@@ -167,7 +167,7 @@ feedback stream is fb_i, fb_q. Slot k (0 to 1023) pairs:
 
 c0 is the first clk_core cycle after the capture unit is armed in which
 dac_valid is high. dac_valid must then be high for 1024 consecutive cycles and
-fb_valid in each of the 1024 feedback cycles; a low cycle in either aborts the
+fb_valid in each of the 1024 feedback cycles. A low cycle in either aborts the
 adaptation (result code 4) and leaves the table and coefficients as they were.
 
 ========= ========================== ===========================================
@@ -408,7 +408,7 @@ coef_rd_ack         clk_qtr       level, with coef_rd_data (28 bits)
 solve_req           clk_half      level, with the snapshot held
 solve_ack           clk_qtr       level, the solve and the table load are done
 sol_bank_req        clk_qtr       the solver owns the bank read ports
-sol_row, sol_col    clk_qtr       entry (row, col), col = 26 is p; data next clk_qtr edge
+sol_row, sol_col    clk_qtr       entry (row, col), col = 26 is p, data a clk_qtr edge later
 sol_bank_data       clk_half      64 bits
 tbl_wr_en/addr/data clk_qtr       shadow write, 6-bit address, 36-bit data
 tbl_load_req        clk_qtr       level, held until tbl_load_ack
@@ -416,12 +416,12 @@ tbl_load_ack        clk_core      level, the load is done
 cap_arm             clk_half      level, with the snapshot loop delay
 cap_armed           clk_core      level, the capture unit waits for dac_valid
 cap_done, cap_abort clk_core      levels, held until cap_arm falls
-cap_rd_en/addr      clk_half      read word 0..511, both streams; data a cycle later
+cap_rd_en/addr      clk_half      read word 0..511, both streams, data a cycle later
 =================== ============= ====================================================
 
-Shadow table addresses: 0 to 6 hold T1 to T7 in [15:0]; 8 + 2(8m + j) holds
-a_mj and the next address b_mj, each as {I[17:0], Q[17:0]}; 56 and 57 hold c24
-and c25 as {8'b0, I[13:0], Q[13:0]}.
+In the shadow table, addresses 0 to 6 hold T1 to T7 in [15:0]. Address
+8 + 2(8m + j) holds a_mj and the next address b_mj, each as {I[17:0], Q[17:0]}.
+Addresses 56 and 57 hold c24 and c25 as {8'b0, I[13:0], Q[13:0]}.
 
 Memories
 --------
@@ -711,18 +711,20 @@ A clock gate takes the place of a tap, so gated and free registers are equally
 deep. A gate with more than 160 registers is cloned, and each copy drives the
 leaves of one local group. Every macro gets a BUFx16f of its own at the leaf
 level, beside its clock pins, where the tree builder put a buffer one stage
-below the registers. clk_core and clk_rx keep the tree builder's trees. Once the trees
-are built, clk_core's tree is padded behind the divider taps, or clk_qtr's
-root ahead of its tree, until the two mean arrivals at SS agree within one
-pad, since these two clocks trade 1,898 crossing pairs. clk_half is padded to
-the same mean if it ends earlier. Its single mid makes it one stage deeper,
-so it may end up to about 20 ps later, which its 413 pairs can take, while
-padding clk_core by as much would bring clk_core near its 350 ps ceiling. A stage after the tree pads the clk_core leaf nets of crossing registers
-where a pair is still further apart than 40 ps. The shadow table's registers
-are the exception. Each of the 1,898 bits reaches its active table register
-through one gate, so before hold repair their leaves are padded to stand
-about 30 ps after their partners, which covers that hold with no buffer on
-the path.
+below the registers. clk_core and clk_rx keep the tree builder's trees.
+
+Once the trees are built, clk_core's tree is padded behind the divider taps, or
+clk_qtr's root ahead of its tree, until the two mean arrivals at SS agree
+within one pad, since these two clocks trade 1,898 crossing pairs. clk_half is
+padded to the same mean if it ends earlier. Its single mid makes it one stage
+deeper, so it may end up to about 20 ps later, which its 413 pairs can take,
+while padding clk_core by as much would bring clk_core near its 350 ps
+ceiling. A stage after the tree pads the clk_core leaf nets of crossing
+registers where a pair is still further apart than 40 ps. The shadow table's
+registers are the exception. Each of the 1,898 bits reaches its active table
+register through one gate, so before hold repair their leaves are padded to
+stand about 30 ps after their partners, which covers that hold with no buffer
+on the path.
 
 In shift mode scan_clk reaches the half and qtr muxes through a delay matched
 to the divider stage, so both modes see the same offset between the trees.

@@ -32,7 +32,7 @@ Checks
      - ``make xcheck``
    * - scan flush
      - a pattern flushed through all eight chains of the final netlist comes
-       out of each after exactly its length; fails on a cut chain
+       out of each after exactly its length, and a cut chain fails it
      - ``make gatesim``
    * - divider range proof
      - no numerator that the solver forms sets the divider's remainder_re[48],
@@ -45,8 +45,8 @@ Checks
        edge falls on the clk_core edge that the SDC assumes, and half_phase
        marks it from 12 clk_core edges into the power-up reset on, while rst_n
        is still low, through resets, and from 12 edges into the reset after a
-       shift; at least one start must have a divider out of step with its copy
-       and no change at the flops that see rst_n
+       shift. At least one start must have a divider out of step with its
+       copy and no change at the flops that see rst_n
      - ``make gatesim``
 
 Each of our own scripts has a self-test that breaks its input and must see
@@ -142,8 +142,8 @@ inputs, so it still counts that one as a survivor.
      - clk_qtr then rises one clk_core cycle earlier in its period. Every
        crossing is a level handshake, so in zero-delay simulation only the
        READY, ARREADY and AWREADY rise after rst_n moves, and it stays within
-       the bound that the interface gives. The bench cannot see it; the
-       divider-phase simulation does: its self-test on a copy of the RTL with
+       the bound that the interface gives. The bench cannot see it, but the
+       divider-phase simulation can. Its self-test on a copy of the RTL with
        this mutant fails in all 64 runs, the first error at clk_core edge 1
        (clk_qtr rose on an edge where clk_half did not), at commits 234a10d
        and 22ada66.
