@@ -7,13 +7,15 @@ floorplan from the plan (2:1 die, macros placed by query, pins by edge, the
 power grid), scan flop swap and stitching by clock domain, timing-driven global
 placement, resizing, detailed placement and a bounded setup repair, with the
 slow and fast corners loaded. Flow variant ``lanes1``, flow files as committed
-in 5feb3c7, RTL of 5feb3c7. Clocks are ideal; parasitics are the placement
+in 5feb3c7, RTL of 5feb3c7. Clocks are ideal. Parasitics are the placement
 estimate.
 
-The picture of run 3 (``r03_placed.png``) (``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``)
-colours the placed cells by unit in the same way: CORDIC red, datapath orange, region tables
-purple, region unit yellow, capture teal, correlation blue, solver green, AXI
-slave light green, receive pipe grey, macros dark.
+The picture of run 3 (``r03_placed.png``), drawn by
+``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``, colours the
+placed cells by unit, as the later layout pictures do: CORDIC red,
+datapath orange, region tables purple, region unit yellow, capture teal,
+correlation blue, solver green, AXI slave light green, receive pipe grey and
+macros dark.
 
 What went wrong first
 ---------------------
@@ -38,7 +40,7 @@ synthesized cells          129,258 (20,032 um2)
 placed cells               124,469 without taps and fill
 placed utilization         52.0% of the free core
 SLVT share                 16.3% of the placed cells (limit 35%)
-registers on chains        11,624; 4 synchronizer and 2 divider flops off
+registers on chains        11,624, with 4 synchronizer and 2 divider flops off
 ========================== ===========================================
 
 Slack from ``scripts/clock_slack.tcl`` on ``3_place.odb`` (ps):

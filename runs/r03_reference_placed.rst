@@ -4,11 +4,11 @@ Run 3: placement of the committed flow from a clean checkout
 This is the CI sequence (``.ci/run``, that is ``make ci``) run on a fresh
 clone of commit ddcc3c0 with an empty HOME, at LANES 1 and 8 threads, and then
 ``make check_floorplan early`` again after the stale pending row was dropped
-(448f44d; the placement stages were kept, since their inputs were unchanged).
+(448f44d). The placement stages were kept, since their inputs were unchanged.
 Compared with run 2 the floorplan is sized from the measured netlist area, the
 receive stages keep their regions, the other regions are dropped after global
 placement, the chains are split 3/2/2/1 and the idle legs of the clock muxes are
-cut in the SDCs. Clocks are ideal; parasitics are the placement estimate.
+cut in the SDCs. Clocks are ideal. Parasitics are the placement estimate.
 
 .. image:: r03_placed.png
 

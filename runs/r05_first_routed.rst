@@ -6,7 +6,8 @@ the clock trees of run 4c, the functional repair, hold repair in mode shift,
 the crossing pads, global and detailed routing with antenna repair and fill,
 at LANES 1 and 8 threads. Slack figures here are the flow's own, from
 estimated or global-route parasitics with both corners loaded. Sign-off's
-figures, from extracted parasitics one corner at a time, are in the README.
+figures, from extracted parasitics one corner at a time, are in the runs
+table.
 
 .. image:: r05_routed.png
 
@@ -30,7 +31,7 @@ global route            overflow 0 on every layer (M2 48%, M3 45% used). Setup
                         with 118 buffers, no antenna violation. 30 min.
 detailed route          44,059 violations after the first pass, 8,055, 6,153,
                         720, 265, 83, 46, 16, then 2 after the guide and stubborn
-                        tile passes; no antenna violation after it. 3 h 14 min
+                        tile passes. No antenna violation after it. 3 h 14 min
                         at 8 threads, 43.6 GB peak.
 ======================= ============================================================
 

@@ -23,7 +23,7 @@ pads                    315 s. 154 clk_core registers that launch into clk_half
                         or clk_qtr, on 38 leaves, took 123 pads: their gap to
                         the divided clock's mean is 11.3 to 49.2 ps (clk_half)
                         and 40.3 to 78.3 ps (clk_qtr). 353 hold buffers after.
-shift hold, second      11 hold buffers (worst +5.3 ps before, margin 10); port
+shift hold, second      11 hold buffers (worst +5.3 ps before, margin 10). Port
                         buffers on s_axi_bresp[0], s_axi_rresp[0] and scan_in[2]
 global route            overflow 0 on every layer (M2 47.9%, M3 44.3%, M4 20.4%,
                         M5 9.9%, M6 10.1%, M7 2.4% used). Repair at margins of
@@ -36,7 +36,7 @@ detailed route          44,786 violations after the first pass, 8,561, 6,757,
                         and cap_rdata[192] of the capture macros u_cap_ref0 and
                         u_cap_fb0. 3 h 40 min at 8 threads, 42.9 GB peak.
 ECO                     none in the database that sign-off read (``ECO_STEPS``
-                        empty), for lack of time; see below.
+                        empty), for lack of time. See below.
 ======================= ============================================================
 
 Global routing kept to the lower layers: M2 and M3 carry two thirds of the
@@ -95,7 +95,7 @@ scan_clk and test_mode wires to the clk_rx mux group (552 ps at the end of
 loaded net has parasitics: two rows of run 5 are closed.
 
 Slack table (``scripts/slack_table.tcl``, mode func, extracted, ps): clk_core
-to clk_half setup at SS is -6.0 ps at u_cap_fb0's wd_in[17]; the other five
+to clk_half setup at SS is -6.0 ps at u_cap_fb0's wd_in[17]. The other five
 directions between clk_core, clk_half and clk_qtr meet setup and hold at SS
 and FF, the least being qtr to core hold at FF (+49.2 ps). Within clk_core
 setup at SS is -44.1 ps, as sign-off found.
@@ -105,9 +105,9 @@ maximum insertion is 417.1 ps (clk_core), 571.4 (clk_half), 518.2 (clk_qtr)
 and 221.6 (clk_rx), skew 143.5, 198.9, 102.2 and 6.0 ps. The latest sinks of
 clk_half and clk_qtr are macro clock pins with 365.8 and 177.3 ps of slew.
 Crossing pairs at SS: core to half 56.6 ps, half to core 89.2, core to qtr
-99.7, qtr to core 160.7 (1,897 of 1,898 pairs over 80); in shift 61.3, 93.9,
+99.7, qtr to core 160.7 (1,897 of 1,898 pairs over 80). In shift 61.3, 93.9,
 105.6 and 166.6. At FF in func clk_core meets its targets (251.9 ps maximum,
-78.4 skew); clk_half and clk_qtr miss on their macro pins.
+78.4 skew). clk_half and clk_qtr miss on their macro pins.
 
 Design statistics (``scripts/design_stats.tcl``): starting utilization 53.0%,
 placed 57.8% of the free core, 145,230 standard cells after routing (2.79
@@ -115,7 +115,7 @@ times the estimate), SLVT share 18.3%.
 
 Gate level (``make gatesim``, own scripts): the scan flush passes on all
 eight chains of 6_final.v (2,358 bits a chain, 256 past the longest), and its
-self-test with chain 3 cut fails as it must; the divider-phase simulation
+self-test with chain 3 cut fails as it must. The divider-phase simulation
 passes on the RTL and on 6_final.v, and its self-test without the divider's
 clear fails on both.
 
@@ -123,14 +123,15 @@ Other checks of the whole run, as far as it had come when this was written:
 lock, design, bench, coverage, size, placement, macros, LVS, corners, power,
 constrained, exceptions, SDC and crossings pass (crossings and parasitics
 only failed on pending rows of run 5 under which nothing failed any more).
-Open: grid (288 supply pins of 144 cells added by the clock-tree and pad
-stages on no net), ir (not measurable for the same pins), clocks (117.0 ps of
-clock slew at TT on 9 of 11,630 register clock pins, on the leaf that the
-bank macros share), structure and equiv (port buffers on the tied outputs
-s_axi_bresp[0] and s_axi_rresp[0] made loops and fighting drivers), and rtl
-(3 outputs and 228 registers' next states differ from the RTL, 76 RTL
-registers have no partner; equivalence of the final and synthesized
-netlists holds apart from the two tied outputs, so the differences lie
-between the RTL and synthesis; not yet analysed). DRC, routing, gatesim,
+Still open were grid, ir, clocks, structure, equiv and rtl. The clock-tree and
+pad stages had added 144 cells whose 288 supply pins were on no net, so grid
+failed and ir could not be measured. clocks found 117.0 ps of clock slew at TT
+on 9 of 11,630 register clock pins, on the leaf that the bank macros share.
+Port buffers on the tied outputs s_axi_bresp[0] and s_axi_rresp[0] made loops
+and fighting drivers, which failed structure and equiv. In rtl, 3 outputs and
+228 registers' next states differ from the RTL, and 76 RTL registers have no
+partner. Equivalence of the final and synthesized netlists holds apart from
+the two tied outputs, so the differences lie between the RTL and synthesis,
+which has not been analysed. DRC, routing, gatesim,
 mutants, goals and the record had not finished, so ``runs/signoff.csv`` was
 not written.

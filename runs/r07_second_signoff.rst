@@ -1,5 +1,5 @@
 Run 7: the flow's mends of run 6, stopped in detailed routing
-============================================================
+=============================================================
 
 Run 7 takes run 3's placed database (synthesis, floorplan and placement
 unchanged) through the clock-tree, pad, routing, ECO and final stages again,
@@ -32,16 +32,16 @@ Stages
 clock tree (cts)        1,027 s with the first shift pass. Means at SS with
                         estimated wires: clk_core 313.6, clk_half 408.9,
                         clk_qtr 438.3 ps. 351 setup buffers and 6,629 hold
-                        buffers in mode func; every macro's clock pins behind a
+                        buffers in mode func. Every macro's clock pins behind a
                         buffer of their own.
 shift hold, first       971 hold buffers against the shift SDC (worst -79.7 ps
                         before), scan_en freed
 pads                    441 s. 154 clk_core registers that launch into clk_half
-                        or clk_qtr, on 38 leaves, took 123 pads; their gap to
+                        or clk_qtr, on 38 leaves, took 123 pads. Their gap to
                         the divided clock's mean is 10.8 to 48.5 ps (clk_half)
                         and 40.2 to 77.9 ps (clk_qtr). 353 hold buffers after.
-shift hold, second      9 hold buffers (worst +7.6 ps before, margin 10); a port
-                        buffer on scan_in[2]; the tied outputs left alone
+shift hold, second      9 hold buffers (worst +7.6 ps before, margin 10). A port
+                        buffer on scan_in[2]. The tied outputs left alone
 shift hold, slow corner new in this run: the slow corner alone, the output ports
                         asked for 40 ps more hold than the SDC. rx_out[49] read
                         -4.9 ps so, and 127 hold buffers took it to +10.8

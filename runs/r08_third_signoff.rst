@@ -19,7 +19,7 @@ Stages
 ======================= ============================================================
 clock tree (cts)        1,011 s. Means at SS with estimated wires: clk_core 311.8,
                         clk_half 408.9, clk_qtr 453.0 ps.
-pads                    304 s. A port buffer on scan_out[3]; the slow-corner shift
+pads                    304 s. A port buffer on scan_out[3]. The slow-corner shift
                         pass took 116 hold buffers, to +10.2 ps.
 global route            1,576 s. Overflow 0 (M2 47.8%, M3 43.8% used). Setup after
                         repair -12.7 ps at the 20 ps margin, on 20 endpoints.
@@ -29,7 +29,7 @@ detailed route          4,216 s at 12 threads, 44.0 GB peak. 37,947 violations a
                         the M4 spacings at the pins cap_rdata[64] and
                         cap_rdata[192] of the upper capture macros.
 ECO (vt)                322 s. With its own extraction at SS, setup +3.9 ps and hold
-                        +27.1 ps before the swaps, so no cell was swapped; the hold
+                        +27.1 ps before the swaps, so no cell was swapped. The hold
                         guard took nothing back (+5.6 ps in func, +7.2 in shift at
                         FF).
 final                   324 s, GDS with the fakerams as empty cells.
@@ -63,8 +63,8 @@ Every timing, clock and electrical item passes: setup in func at SS is met
 (u_cordic vector_stage[1], +3.9 ps), rx_out meets hold in shift by 0.2 to
 0.7 ps, no pin is over the slew or capacitance limit, clock-pin slew at TT is
 41.5 ps against 60, and the port skews are within their limits. The checks
-rtl, equiv, structure, grid and gatesim pass too (7 of 7 rtl items; the
-synthesized and final netlists equal; every supply pin on its net). Power is
+rtl, equiv, structure, grid and gatesim pass too (7 of 7 rtl items, the
+synthesized and final netlists equal, every supply pin on its net). Power is
 98.4 mW at SS on the workload (49.1 mW of it the macros'), the die 278.27 x
 140.135 um (38,995 um2), 144,522 placed cells.
 
@@ -74,10 +74,10 @@ What failed:
   M2), and 31 end-of-line and spacing violations, among them the two at the
   capture macros' pins.
 - drc (84 of 420 windows): 29,968 V1 enclosures by M2 under 5 nm
-  (V1.M2.EN.2), 2,150 M3 and 304 M2 corner spacings, one V1 corner spacing;
+  (V1.M2.EN.2), 2,150 M3 and 304 M2 corner spacings, one V1 corner spacing,
   and gds/wires, as under lvs.
-- lvs: gds/wires, 20 M2 wire ends of the database missing from the GDS;
-  every other LVS item (opens, shorts, ports, wells, devices) passes.
+- lvs: gds/wires, 20 M2 wire ends of the database missing from the GDS.
+  Every other LVS item (opens, shorts, ports, wells, devices) passes.
 - ir: 2.89% on VSS and 2.75% on VDD against 2%, worst at the east bank
   macros u_bank1 and u_bank3.
 
@@ -94,7 +94,7 @@ Causes, found in the databases and the DEF:
   half the wire width (the router writes 3 nm stubs with no extension) and
   drops the extension of the point before it: 22 reader warnings, 20 wire ends
   short in the GDS.
-- The capture macros stand flush in pairs; the upper macro's rd_out[0] is 48
+- The capture macros stand flush in pairs. The upper macro's rd_out[0] is 48
   nm above the lower macro's M4 obstruction, and the technology LEF wants 72
   nm beside wide metal on M4.
 - The bank macros' drop: the macro node reads 8 mV below the cells beside it
@@ -104,26 +104,26 @@ Causes, found in the databases and the DEF:
 Our own scripts (``make signoff``):
 
 - Clock report at SS in func: maximum insertion 388.8 ps (clk_core), 469.4
-  (clk_half), 505.5 (clk_qtr), 232.0 (clk_rx); skew 111.3, 99.3, 94.1, 11.4
-  ps; crossing pairs core to half 90.5 ps, half to core 109.6, core to qtr
+  (clk_half), 505.5 (clk_qtr), 232.0 (clk_rx). Skew 111.3, 99.3, 94.1, 11.4
+  ps. Crossing pairs core to half 90.5 ps, half to core 109.6, core to qtr
   87.1, qtr to core 185.2 (1,897 of 1,898 pairs over 80). The tree targets
   are missed, as in run 6.
 - Slack table (mode func, extracted): every crossing direction meets setup
-  and hold at SS and FF; the least is core to half setup at SS, +18.7 ps at
+  and hold at SS and FF. The least is core to half setup at SS, +18.7 ps at
   u_cap_fb0's wd_in[14], and qtr to core hold at FF, +64.3 ps.
 - Design statistics: starting utilization 53.2% (flow's measure), 144,522
   placed standard cells (2.78 times the estimate), SLVT share 18.1%.
 - Gate level: the scan flush passes on all eight chains of 6_final.v and its
-  self-test with chain 3 cut fails as it must; the divider-phase simulation
+  self-test with chain 3 cut fails as it must. The divider-phase simulation
   passes on the RTL and on 6_final.v, and fails without the divider's clear.
 - The four-state reset check and coverage pass (99.3% of lines, 98.8% of
   branches).
 
 Mends, in commit b2c5433 and routed in run 9: the upper capture macros stand
 one M4 pitch (48 nm) higher, and the floorplan check holds every macro pin to
-the 72 nm; the vt ECO decides its swaps on an extraction but makes them on the
-unextracted database (``flow/eco_vt_apply.tcl``; on run 8's routed database
-every patch was kept); the final stage draws the lost wire ends again from
+the 72 nm. The vt ECO decides its swaps on an extraction but makes them on the
+unextracted database (``flow/eco_vt_apply.tcl``, on run 8's routed database
+every patch was kept). The final stage draws the lost wire ends again from
 the DEF (``flow/gds_wire_ends.py``: 38 runs, 78 rectangles on run 8, after
 which signoff lvs passed on run 8's GDS, 7 of 7 items). The drop at the banks
 is not mended.

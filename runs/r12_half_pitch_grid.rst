@@ -1,8 +1,8 @@
 Run 12: the half-pitch upper grid and the trunk registers, setup still short
-===========================================================================
+============================================================================
 
 Runs 10 to 12 build the stages of commit 28a3407 at LANES 1, 8 threads, and
-12 for the detailed router; synthesis gives run 8's and run 9's netlist
+12 for the detailed router. Synthesis gives run 8's and run 9's netlist
 (130,569 cells). What changed from run 9: the M8 and M9 straps at half their pitch (10.8 um), the clock-tree step that
 moves registers off trunk nets onto the nearest leaf of their own tree, and
 the global-route repair with buffer removal on again (the port buffers are
@@ -52,20 +52,20 @@ signoff-run SIGNOFF_RUN_ARGS=--record`` (signoff 1.6d, -j 8), which wrote
 ``runs/signoff.csv``, with the clock report, slack table, design statistics,
 gate-level runs, four-state reset check and coverage run beside it as
 separate make targets. Every slack and violation count below equals run
-10's; the stage times are longer on the new machine.
+10's. The stage times are longer on the new machine.
 
 ======================= ============================================================
 synthesis, floorplan    503 s and 107 s.
 placement               1,161 s.
 clock tree, pads        1,512 s and 541 s.
 global route            2,523 s. Overflow 0 (M2 47.0%, M3 43.7%, M4 20.3% used).
-                        repair_design passed; repair_timing stayed at -28.1 ps on
+                        repair_design passed. repair_timing stayed at -28.1 ps on
                         px_out[15] from its first pass to its last.
 detailed route          5,092 s at 12 threads, 44.4 GB peak. 36,143 violations
                         after the first pass, then 4,856, 3,243, 87, 15, 12, 12
                         and 0.
 ECO (vt)                365 s. Own extraction at SS: setup -15.8 ps (TNS -54.6),
-                        hold +28.6 ps; 8 endpoints under the 10 ps aim, every cell
+                        hold +28.6 ps. 8 endpoints under the 10 ps aim, every cell
                         on them SLVT already or a register, so no swap.
 final                   438 s.
 ======================= ============================================================
@@ -78,8 +78,8 @@ Final cells coloured by unit, from ``scripts/layout_boxes.tcl`` and
 Sign-off
 --------
 
-SIGNOFF FAIL after 3,086 s: 24 checks passed; gatesim, ir and clocks failed;
-slack open. Slack (signoff slack, worst per mode and corner, ps):
+SIGNOFF FAIL after 3,086 s, with 24 checks passed, gatesim, ir and clocks
+failed and slack open. Slack (signoff slack, worst per mode and corner, ps):
 
 ====== ====== ========= ========
 mode   corner setup     hold
@@ -96,9 +96,9 @@ shift  FF     +783.4    +5.4
   all), u_cordic/directions[8] to px_out[13] to [17] of the phasor's stage 4
   (below).
 - ir: VSS 1.42% (8.96 mV) and VDD 1.57% (9.89 mV), both at u_bank1, under
-  the 2% limit; the check failed only on its pending row from run 9, which
+  the 2% limit. The check failed only on its pending row from run 9, which
   is now removed.
-- clocks: the worst clock-pin slew at TT is 39.1 ps against 60; the check
+- clocks: the worst clock-pin slew at TT is 39.1 ps against 60. The check
   failed only on its pending row from run 9, which is now removed.
 - gatesim: the synthesized netlist passes every test with each of the four
   initial states (ones, seed1, seed2, seed3). The final netlist fails all
@@ -108,15 +108,16 @@ shift  FF     +783.4    +5.4
   the clock and reset flops added, shows the clk_half divider and its copy
   out of step from power-up, half_phase high in the cycles that end on
   clk_half's falling edge, and reset_seen at 0 under rst_n, so that no
-  clear comes before rst_n rises at 29 ns; s_axi_aresetn rose at 11 ns, and
+  clear comes before rst_n rises at 29 ns. s_axi_aresetn rose at 11 ns, and
   the AXI slave ran against the wrong half_phase from then on.
 - routing passes (0 violations in the final database), DRC passes in 84 of
   420 windows (54,448 markers in the 18 rules that stock blocks break too,
   none elsewhere), LVS passes. rtl, equiv, structure, grid, electrical,
   crossings, placement, macros, power, corners, parasitics, constrained,
   exceptions, sdc, size, coverage, bench, design, mutants and goals pass.
-- Power 98.9 mW at SS on the workload (49.1 mW of it the macros'); die
-  278.27 x 140.135 um (38,995 um2); 143,772 placed cells; 739,546 um of wire.
+- Power is 98.9 mW at SS on the workload (49.1 mW of it the macros'). The die
+  is 278.27 x 140.135 um (38,995 um2), with 143,772 placed cells and 739,546
+  um of wire.
 
 With the slew and drop rows taken out of ``signoff/pending`` and a row for
 gatesim added, ``signoff run --only gatesim,ir,clocks`` on the same final
@@ -126,11 +127,11 @@ gatesim are the two items left open.
 Our own scripts:
 
 - Slack table (mode func, extracted): every crossing direction meets setup
-  and hold at SS and FF; the least are core to half setup at SS, +63.4 ps at
+  and hold at SS and FF. The least are core to half setup at SS, +63.4 ps at
   u_cap_fb1's wd_in[12], and qtr to core hold at FF, +52.9 ps.
 - Clock report, SS in func: maximum insertion 362.2 ps (clk_core), 453.9
-  (clk_half), 512.2 (clk_qtr), 220.7 (clk_rx); skew 102.9, 81.4, 101.2 and
-  4.8 ps; crossing pairs core to half 95.4 ps, half to core 116.6, core to qtr
+  (clk_half), 512.2 (clk_qtr), 220.7 (clk_rx). Skew 102.9, 81.4, 101.2 and
+  4.8 ps. Crossing pairs core to half 95.4 ps, half to core 116.6, core to qtr
   97.2, qtr to core 161.9 (1,897 of 1,898 over 80). At FF in func every
   clock meets insertion and skew, core to half, half to core and core to qtr
   meet 80 ps (56.2, 65.1 and 57.5), and qtr to core reaches 96.3 ps. The
@@ -140,8 +141,8 @@ Our own scripts:
   core, 143,772 placed standard cells (2.76 times the estimate), SLVT share
   18.8%.
 - Gate level (``make gatesim``): the scan flush passes on all eight chains of
-  6_final.v, and its self-test with a link of chain 3 cut fails as it must;
-  the divider-phase simulation passes on the RTL and on 6_final.v, and fails
+  6_final.v, and its self-test with a link of chain 3 cut fails as it must.
+  The divider-phase simulation passes on the RTL and on 6_final.v, and fails
   without the divider's clear on both.
 - Four-state reset check and coverage (99.3% of lines, 98.8% of branches)
   pass.

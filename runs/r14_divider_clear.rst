@@ -40,7 +40,7 @@ The first two give pd_datapath's module text identical, but for source
 paths, and identical to run 12a's final netlist cell for cell (the names
 and masters of the add behind pair_re0). The direction registers alone move
 it, and a tighter ABC target does not. Commit 22ada66 takes the direction
-registers back; run 14 synthesizes the RTL of the second row.
+registers back. Run 14 synthesizes the RTL of the second row.
 
 The divider clear
 -----------------
@@ -69,18 +69,18 @@ both modes):
   registers went from -15.8 to -11.3 ps as LVT and to -3.1 ps as RVT, with
   their hold at SS from 30.7 to 20.4 ps.
 - One level up: clkbuf_5_20__f (111 registers and gates below it) went to
-  LVT, from -3.3 to +3.5 ps; as RVT its registers' hold at SS fell to
+  LVT, from -3.3 to +3.5 ps. As RVT its registers' hold at SS fell to
   -0.7 ps, so RVT was not kept. clkbuf_5_17__f (187) went to LVT.
-- The step's extraction: setup -15.8 ps (TNS -54.6) before, +3.6 ps after;
-  hold at SS +28.6 before, +19.6 after.
+- The step's extraction: setup -15.8 ps (TNS -54.6) before, +3.6 ps after.
+  Hold at SS +28.6 before, +19.6 after.
 - Guard at FF: at its 2 ps margin it kept all 7 swaps in func and in shift
-  (hold +5.4 ps and +5.8 ps); run again with a 25 ps margin it took all 7
+  (hold +5.4 ps and +5.8 ps). Run again with a 25 ps margin it took all 7
   back.
 - ``signoff run --only slack`` with a copy of the configuration pointing at
   that database: PASS, 42 of 42 items, setup +3.6 ps and hold +5.4 ps.
 
 A first form of the step, which read its endpoints' paths after a swap,
-stopped on an assertion in the timer's edge tables; the step and the guard
+stopped on an assertion in the timer's edge tables. The step and the guard
 now read every path before they swap.
 
 Run 14
@@ -96,17 +96,18 @@ cells by sign-off's count (the netlist of the second row above).
 
 ======================= ============================================================
 synthesis, floorplan    440 s and 92 s.
-placement               1,012 s. Repair ended at -1.6 ps on 27 endpoints (ideal
-                        clocks, estimated wires; run 12a: -26.3 ps on 62).
+placement               1,012 s. Repair ended at -1.6 ps on 27 endpoints with
+                        ideal clocks and estimated wires (run 12a: -26.3 ps
+                        on 62).
 clock tree, pads        1,209 s and 350 s. The clock-tree stage's setup repair
                         ended at -11.2 ps on 5 endpoints (run 12a: -39.5 on 10).
-global route            2,099 s. Overflow 0 (M2 47.2%, M3 43.6%, M4 19.2% used);
+global route            2,099 s. Overflow 0 (M2 47.2%, M3 43.6%, M4 19.2% used).
                         repair_timing at its 20 ps margin ended at -19.4 ps on
                         phasor_i[14].
 detailed route          4,836 s at 12 threads, 44.0 GB peak. 35,387 violations
                         after the first pass, then 4,772, 3,125, 74, 13, 13 and 0.
 ECO (vt)                420 s. Own extraction at SS: setup +10.1 ps, hold
-                        +15.4 ps; no endpoint under the 10 ps aim, so no swap
+                        +15.4 ps. No endpoint under the 10 ps aim, so no swap
                         and no tree buffer made slower.
 final                   470 s.
 ======================= ============================================================
@@ -142,7 +143,7 @@ shift  FF     +795.7    -0.9
   through the threshold bank's gate and four delay buffers on its branch
   (a scratch timing session at FF in func on the ECO's extraction). Setup
   meets in every mode and corner. The row for it is now in
-  ``signoff/pending``; ``signoff run --only slack`` on the same final
+  ``signoff/pending``. ``signoff run --only slack`` on the same final
   database with that row gives slack OPEN (40 of 42 items, 497 s), so all
   that fails of the whole run is on the pending list.
 - gatesim: the synthesized and the final netlist pass all eight tests from
@@ -155,19 +156,19 @@ shift  FF     +795.7    -0.9
   elsewhere), LVS passes. rtl, equiv, structure, grid, electrical,
   crossings, placement, macros, power, corners, parasitics, constrained,
   exceptions, sdc, size, coverage, bench, design, mutants and goals pass.
-- Power 98.5 mW at SS on the workload (49.1 mW of it the macros'); die
-  278.272 x 140.136 um (38,996 um2); 143,839 placed cells; 729,521 um of
-  wire.
+- Power is 98.5 mW at SS on the workload (49.1 mW of it the macros'). The
+  die is 278.272 x 140.136 um (38,996 um2), with 143,839 placed cells and
+  729,521 um of wire.
 
 Our own scripts (make targets, beside the sign-off run):
 
 - Slack table (mode func, extracted): every crossing direction meets setup
-  and hold at SS and FF; the least are core to half setup at SS, +45.0 ps at
+  and hold at SS and FF. The least are core to half setup at SS, +45.0 ps at
   u_cap_fb1's wd_in[37], and qtr to core hold at FF, +56.3 ps. Its
   reference row for clk_core to clk_core shows the same -0.9 ps hold at FF.
 - Clock report, SS in func: maximum insertion 382.5 ps (clk_core), 457.9
-  (clk_half), 513.6 (clk_qtr), 220.1 (clk_rx); skew 111.6, 84.5, 107.3 and
-  6.4 ps; crossing pairs core to half 75.5 ps, half to core 108.3, core to
+  (clk_half), 513.6 (clk_qtr), 220.1 (clk_rx). Skew 111.6, 84.5, 107.3 and
+  6.4 ps. Crossing pairs core to half 75.5 ps, half to core 108.3, core to
   qtr 99.1, qtr to core 149.6 (1,897 of 1,898 over 80). At FF in func every
   clock meets insertion and skew, core to half, half to core and core to
   qtr meet 80 ps (55.1, 62.0 and 57.1), and qtr to core reaches 88.3 ps (758
@@ -176,7 +177,7 @@ Our own scripts (make targets, beside the sign-off run):
   core, 143,839 placed standard cells (2.77 times the estimate), SLVT share
   19.1%.
 - Gate level (``make gatesim``): the scan flush passes on all eight chains of
-  6_final.v and fails, as it must, with a link of chain 3 cut; the
+  6_final.v and fails, as it must, with a link of chain 3 cut. The
   divider-phase simulation passes on the RTL and on 6_final.v over its 64
   starts (28 out of step on the netlist, 2 of them with no change at the
   flops that see rst_n), and its self-tests fail as they must.

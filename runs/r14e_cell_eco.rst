@@ -1,5 +1,5 @@
 Run 14e: the cell ECO on run 14's routed database
-================================================
+=================================================
 
 Run 14e is the ECO stage of commit 6ef8586, with its new cells step
 (``ECO_STEPS = vt cells``), on copies of run 14's routed databases, then the
@@ -47,13 +47,13 @@ that each joins the same pins. Two faults of the tools came up on the way:
   the end of its run (``corrupted double-linked list``). Without their pins
   it ends cleanly.
 - repair_timing, tried for the sizing part, stopped with SIGSEGV in
-  ``grt::GlobalRouter::addDirtyNet`` on the routed database; the sizing is
+  ``grt::GlobalRouter::addDirtyNet`` on the routed database. The sizing is
   now a loop of replace_cell over the cells of each failing path.
 
 DRT-1231 on untouched nets cannot come up in this form, since the router
 holds every untouched wire as a fixed shape. If the route leaves violations,
 the stage routes again with the nets that cross an edited cell on M1 or M2
-opened too; in run 14e the first route was clean.
+opened too. In run 14e the first route was clean.
 
 What the step did
 -----------------
@@ -62,18 +62,18 @@ What the step did
 decision             one edit: HB1xp67_ASAP7_75t_L ahead of
                      u_table/thresholds[79]'s SI. Hold there at FF in func
                      with each delay cell, on placement estimates for the
-                     new net: HB1 to HB4 L 6.6, 14.0, 22.0, 30.8 ps; R 8.9,
-                     17.9, 27.7, 38.4 ps. The least that reaches the 5 ps aim
+                     new net, HB1 to HB4 L 6.6, 14.0, 22.0 and 30.8 ps, R 8.9,
+                     17.9, 27.7 and 38.4 ps. The least that reaches the 5 ps aim
                      was kept. Setup at the pin behind it: +720.3 ps in func
                      and +9,831.3 ps in shift, at SS
 legalization         32 fill cells out, the buffer 0.2 um from its start,
-                     31 fill cells back; no other cell moved
+                     31 fill cells back. No other cell moved
 nets routed again    2: u_table/_00909_ (QN to the buffer and _06836_) and
                      the buffer's output net
-detailed route       window 8.3 x 11.7 um, 679 nets held, 876 cells kept;
+detailed route       window 8.3 x 11.7 um, 679 nets held, 876 cells kept.
                      18 s, peak 1.97 GB (the router's own figure), 0
                      violations
-whole stage          1,570 s for vt and cells together; final 467 s
+whole stage          1,570 s for vt and cells together. Final 467 s
 ==================== =====================================================
 
 Slack, ps, worst over each mode and corner. Before is run 14 (sign-off, and

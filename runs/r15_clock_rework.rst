@@ -47,18 +47,18 @@ Each trial built the trees on a placed database and stopped after the
 balancing pads, with wires estimated on M5. The means are the slow corner's,
 as ``post_cts.tcl`` prints them before it pads.
 
-============================================ ========= ======= ======= ======= ==============================
-structure                                    placement clk_core clk_half clk_qtr  what decided it
-============================================ ========= ======= ======= ======= ==============================
-tree builder (run 14's 4_cts.odb)            run 14    318.0   411.1   436.9   the clock report's means
-4 stages, mids of 10, LVT mids               run 14    315.6   356.7   345.3   mid stage 73 to 79 ps
-mids of 6, taps of 8, SLVT mids              run 14    315.6   334.9   354.8   clk_qtr's root drove 11 mids
-3 stages, small gates drive registers        run 14    315.5   338.1   348.8   112 ps of slew behind a gate
-clk_half mids of 6, clk_qtr mids of 10       run 14    315.6   334.9   335.3   clk_half's mids part by 74 ps
-clk_half one mid at the centre               run 14    315.6   362.2   335.3   skew 69 ps, one stage deeper
-clk_half root buffer at the centre           run 14    315.6   394.5   335.3   the mux drove 110 um of wire
-clk_half one mid at the centre               run 15    302.2   348.9   331.0   chosen (9f7e503)
-============================================ ========= ======= ======= ======= ==============================
+============================================ ========= ======== ======== ======= ==============================
+structure                                    placement clk_core clk_half clk_qtr what decided it
+============================================ ========= ======== ======== ======= ==============================
+tree builder (run 14's 4_cts.odb)            run 14    318.0    411.1    436.9   the clock report's means
+4 stages, mids of 10, LVT mids               run 14    315.6    356.7    345.3   mid stage 73 to 79 ps
+mids of 6, taps of 8, SLVT mids              run 14    315.6    334.9    354.8   clk_qtr's root drove 11 mids
+3 stages, small gates drive registers        run 14    315.5    338.1    348.8   112 ps of slew behind a gate
+clk_half mids of 6, clk_qtr mids of 10       run 14    315.6    334.9    335.3   clk_half's mids part by 74 ps
+clk_half one mid at the centre               run 14    315.6    362.2    335.3   skew 69 ps, one stage deeper
+clk_half root buffer at the centre           run 14    315.6    394.5    335.3   the mux drove 110 um of wire
+clk_half one mid at the centre               run 15    302.2    348.9    331.0   chosen (9f7e503)
+============================================ ========= ======== ======== ======= ==============================
 
 With mids of 6 for clk_half, its far mid stood 170 um from the root at the
 north edge, and its branch ended 74 ps after the nearest. The clock report on
@@ -196,8 +196,8 @@ Run 16 repeats run 15 from its tree stage with the stages of bf04e08. Before
 hold repair the tree stage padded 142 of clk_qtr's leaves, holding 1,897
 shadow registers, with 138 pads so that they stand about 30 ps after their
 active table partners. Hold repair after the tree then put in 4,190 buffers
-in func and 893 in shift, 5,124 in all with the pads stage's (run 15: 7,392,
-660 and 8,055; run 14: 8,045 and 84 crossing pads). The region tables'
+in func and 893 in shift, 5,124 in all with the pads stage's (7,392, 660 and
+8,055 in run 15, and 8,045 and 84 crossing pads in run 14). The region tables'
 window held 8,796 cells, 934 of them hold buffers, on 1,503 um2 of its
 1,620.
 
@@ -216,7 +216,7 @@ Its clock report after the tree, estimated wires, SS in func, misses one
 row: clk_qtr's clock-pin slew, 63.9 ps, where the pads drove the shadow
 leaves' registers themselves. clk_qtr ends later (327.6 / 353.6 / 383.7 ps,
 skew 56.1) and its pairs with clk_core reach 56.3 ps (317 over the 40 ps
-aim, none over 80); the other rows are as in run 15. Since ace3b23 the pads
+aim, none over 80). The other rows are as in run 15. Since ace3b23 the pads
 go ahead of each leaf buffer instead, which takes effect from the next
 build of the tree stage.
 

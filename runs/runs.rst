@@ -40,12 +40,12 @@ the placed design area from the flow's report. Run 3 is the CI sequence from
 a clean checkout. Runs 4a and 4b are working trees on the way to b9824ba,
 stopped after the tree was measured. Run 4c's slack is the flow's after its
 repair. Run 5's slack is signoff's on the routed database before fill (setup
-in func at SS; the hold figure is rx_out in shift at SS), and its DRC count is
+in func at SS, the hold figure is rx_out in shift at SS), and its DRC count is
 the detailed router's own.
 
 Run 6's slack is the whole ``signoff run``'s on the final database (setup in
-func at SS; the hold figure is rx_out in shift at SS), with the ECO stage
-empty; its DRC count is the detailed router's own.
+func at SS, the hold figure is rx_out in shift at SS), with the ECO stage
+empty. Its DRC count is the detailed router's own.
 
 Run 7's slack is the flow's at global route (setup margin 20 ps). Its
 detailed route was stopped in its 18th pass with 4 violations left, so it
@@ -63,7 +63,7 @@ capture macros 48 nm higher, the port buffers free at global route, the
 SLVT-swap ECO on an unextracted database and the lost wire ends drawn again
 in the GDS. Its global route had no overflow (M2 47.0%, M3 43.7% used) and
 -28.1 ps of setup at the flow's 20 ps margin on 47 endpoints. Its slack is
-the whole ``signoff run``'s (setup in func at SS; hold at FF on registers in
+the whole ``signoff run``'s (setup in func at SS, hold at FF on registers in
 both modes), its DRC count sign-off's routing check (0) and its area the cell
 area that sign-off reports.
 
@@ -73,28 +73,28 @@ buffer removal back on in the global-route repair. Its slack is the ECO's own
 extraction at SS (hold at SS), and the machine was shut down before its
 sign-off finished. Runs 11 and 12b are working trees on top of 28a3407 that
 tried a step moving late-launching registers to earlier leaves at global
-route; run 11 was stopped by the machine's shutdown and run 12b by EST-0104
+route. Run 11 was stopped by the machine's shutdown and run 12b by EST-0104
 in repair_timing. Run 12a repeats run 10 on a new machine from a clean
-build, to the same global route, routing and ECO figures; its slack is the
-whole ``signoff run``'s (setup in func at SS; hold at FF on registers in both
+build, to the same global route, routing and ECO figures. Its slack is the
+whole ``signoff run``'s (setup in func at SS, hold at FF on registers in both
 modes), its DRC count sign-off's routing check (0) and its area the cell
 area that sign-off reports.
 
 Run 13 synthesized commit 234a10d (the divider clear, and a second register
-for each phasor direction) and was stopped in its clock-tree stage; its
+for each phasor direction) and was stopped in its clock-tree stage. Its
 slack is the flow's after the stage's setup repair, with ideal clocks
 replaced by the tree and estimated wires.
 
 Run 14 builds the RTL of 22ada66 (run 12a's with the divider clear mended)
 through the stages of 110e2f6. Its slack is the whole ``signoff run``'s
-(setup in func at SS; hold at FF, -0.9 ps in func and in shift on one scan
+(setup in func at SS, hold at FF, -0.9 ps in func and in shift on one scan
 link), its DRC count sign-off's routing check (0) and its area the cell
 area that sign-off reports.
 
 Run 14e is the ECO stage of 6ef8586 on copies of run 14's routed databases,
-with the final stage after it; the stages before the ECO were not run again.
+with the final stage after it. The stages before the ECO were not run again.
 Its slack is ``signoff run --only slack,routing`` on the final database
-(setup in func at SS; hold at FF, in func and in shift), its DRC count that
+(setup in func at SS, hold at FF, in func and in shift), its DRC count that
 run's routing check (0), and it has no area figure.
 
 Run 15a builds the RTL of eeb710c (pd_datapath's prefix adders) with the
@@ -120,7 +120,7 @@ route had no overflow.
 
 Run 17 repeats run 16 from its tree stage with the stages of ace3b23 (the
 shadow leaves' pads ahead of their buffers). Its slack is the flow's at the
-end of its global-route repair (setup against the repair's 20 ps margin; 45
+end of its global-route repair (setup against the repair's 20 ps margin, with 45
 hold buffers, none left short of the 10 ps hold margin), and its overflow the
 first global route's. Its detailed route was stopped in pin access twice:
 once by the end of a session, then to start run 18, which builds the same
