@@ -41,7 +41,8 @@ slew at SS), and since ace3b23 they go ahead of the leaf buffers. In run 17
 every row of the clock report after the tree is met at SS and FF in func
 (clk_qtr's slew 27.2 ps), with 6,590 hold buffers, since the sharper edge
 leaves about 29 ps of lead. Global route cleared its overflow in 4 extra
-iterations. No build of these stages has been routed and signed off yet. The
+iterations, and its repair ended at +20.0 ps of setup against its 20 ps
+margin. Run 17's detailed route was stopped in pin access. No build of these stages has been routed and signed off yet. The
 record of run 15 covers runs 15 to 17.
 
 The RTL was frozen at commit 5feb3c7, where coverage reached 99.3% of lines
@@ -166,10 +167,11 @@ the record of run 15).
 CI time
 ~~~~~~~
 
-CI takes 23 to 31 minutes on a shared machine, over the 20 aimed at. Its time
-is the flow's alone, and 20 minutes needs a cheaper synthesis or placement in
-CI, which would then no longer be the flow's. The record of CI time gives the
-figures.
+CI took 23 to 31 minutes on a shared machine, over the 20 aimed at. Its time
+is the flow's alone. Since 704e05d CI's global placement leaves out the
+timing- and routability-driven modes, which took 674 s of the flow's 1,731 s
+on c67b7e0's clean clone, and no clean clone has been timed since. The record
+of CI time gives the figures.
 
 Correlation budget
 ~~~~~~~~~~~~~~~~~~

@@ -61,3 +61,9 @@ routability-driven with 18 routability passes. ``signoff run --early`` takes
 threads shorten only global placement, and by little (642 s at 8 threads in run
 14, 606 to 798 s at 3). 20 minutes therefore needs a cheaper synthesis or
 placement in CI, which would then no longer be the flow's.
+
+Since 704e05d CI's global placement is neither timing- nor routability-driven,
+because its checks (unconstrained endpoints, constraints that match nothing,
+macros, supplies, and ``signoff run --early``'s constraints and taps) do not
+read the placement's quality. On c67b7e0's clean clone those two modes took
+674 of the flow's 1,731 s. No clean clone has been timed with the change yet.
