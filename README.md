@@ -58,10 +58,10 @@ macros' views are typical only.
 ## State
 
 The block is not signed off. The figures above come from run 14 (commit
-110e2f6) and run 14e (commit 6ef8586). Closed are the drop at the banks and
-clock-pin slew (since run 12a), setup in func at SS and the divider clear at
-power-up (run 14), and hold at FF (run 14e, through the ECO). On run 14e's
-database only slack and routing were run. Our own clock report misses
+110e2f6) and run 14e (commit 6ef8586). The drop at the banks and clock-pin
+slew have been met since run 12a, setup in func at SS and the divider clear
+at power-up since run 14, and hold at FF since run 14e, through the ECO. On
+run 14e's database only slack and routing were run. Our own clock report misses
 insertion, skew and the crossing pairs at SS in run 14, and its four rows stand
 in `signoff/pending`.
 
@@ -72,8 +72,9 @@ changes since RTL freeze, is in the ABALONE-DPD open items (State).
 
 Open items, each with the place of its detail:
 
-- Clock trees and crossing pairs: the divided trees by script are to be
-  judged after routing (open items, Clock trees; the record of run 15).
+- Insertion, skew and the crossing pairs missed at SS in run 14. The divided
+  trees by script are still to be judged after routing (open items, Clock
+  trees, and the record of run 15).
 - Hold at FF is met by +0.2 ps only through the ECO's cell step (the record of
   run 14e).
 - Setup in func at SS has +10.1 ps, at the ECO's 10 ps aim, and the vt step's
