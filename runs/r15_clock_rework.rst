@@ -143,7 +143,7 @@ ended at +10.3 ps (run 14: -11.2 ps on 5 endpoints), and hold repair put in
 leaves were over the 40 ps aim, each by less than half a pad. In shift,
 ``scripts/table_hold.tcl`` lists 3,456 endpoints into the active table, with
 hold met by 33.3 ps at SS and 10.6 ps at FF at worst (table_b[631]'s SI).
-The scan restitch left 192 of 2,122 links in clk_core's first chain between
+The second scan stitch left 192 of 2,122 links in clk_core's first chain between
 two leaves, and removed 24 buffers that had served old links.
 
 The check in ``post_cts.tcl`` that fails on a buffer the tree script did not
