@@ -304,6 +304,40 @@ wires (the record of run 15). These rows are the cases that failed.
      - open: to be judged on the first routed build of these stages. Run
        17 met it after the tree, with estimated wires
 
+Interface
+---------
+
+This case was found while the integration note was written, by timing the
+AXI4-Lite ports of run 14e's final database against the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 20 5
+
+   * - id
+     - failing case
+     - severity
+     - fix, or why none
+     - test or run
+     - state
+   * - R26
+     - The interface had the AXI4-Lite master change its signals on the
+       clk_core edge that starts a half_phase cycle, one clk_core period
+       before the clk_half edge that takes them. The constraints give the
+       outside 890 ps from the clk_half edge before, so such a master would
+       have had the inputs' setup slack plus 1 ps: 276.7 ps at SS in func in
+       run 14e, at s_axi_wvalid into u_axi_regs/w_data[16], against 890.
+     - medium
+     - The master changes its signals on the clk_core edge that ends a
+       half_phase cycle, a clk_half rising edge, as the constraints and the
+       requirements' 890 ps each way assume (ABALONE-DPD interface, Ports).
+       The block and its constraints are unchanged. The bench's zero-delay
+       master still drives inside the marked cycle, which presents the same
+       values to each clk_half edge.
+     - signoff slack and port budgets on the closing build (AXI4-Lite inputs
+       and outputs at 890 ps)
+     - open: to be judged on the closing build
+
 Settled without a failing case
 ------------------------------
 

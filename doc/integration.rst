@@ -230,11 +230,12 @@ half_phase and the AXI4-Lite master
 The top has no clk_half. The master runs on clk_core and uses half_phase to
 find the clk_core edges that are clk_half rising edges. half_phase is high in
 each clk_core cycle that ends on a clk_half rising edge, and the slave samples
-and drives its AXI4-Lite signals on those edges only. By the interface
-specification (ABALONE-DPD interface, Ports), the master changes its signals
-on the clk_core edge that starts a half_phase cycle and samples the slave's
-on the clk_half edge that ends it. The testbench's master and its protocol
-checker follow this rule.
+and drives its AXI4-Lite signals on those edges only. The master changes its
+signals on the clk_core edge that ends a half_phase cycle, which is a clk_half
+rising edge, and samples the slave's on the next such edge (ABALONE-DPD
+interface, Ports). In RTL that is a register update enabled by half_phase.
+The testbench's master is a zero-delay model that drives in the marked cycle
+itself, which presents the same values to each clk_half edge.
 
 half_phase is driven from a copy of the dividers on the clk_core tree and is
 timed like the DAC outputs (490 ps on clk_core). It is correct from 12 clk_core
@@ -244,15 +245,15 @@ divided clocks, and its divider clear never cancels an edge that half_phase
 has announced (ABALONE-DPD specification, Clocks and resets). The master
 therefore stays in step through rst_n and needs no reset from it.
 
-The slave's outputs have a whole clk_half period to reach the master, 890 ps
-of it outside, as the constraints give. The master's outputs, changed one
-clk_core period before the clk_half edge that takes them, have 889 ps in all,
-while the constraints time them as launched on the clk_half edge before, with
-890 ps outside. What the master actually has is therefore the setup slack of
-the AXI4-Lite inputs plus 1 ps, or 276.7 ps at SS in func in run 14e. The
-worst input there is ``s_axi_wvalid`` into ``u_axi_regs/w_data[16]``, with
-275.7 ps of slack, and its path inside the block carries hold buffers that
-the 0 ps minimum delay asked for. This is an open item (below).
+Both directions are then timed as the constraints give them, launched on a
+clk_half rising edge with 890 ps of the 1,778 ps period outside the block.
+The minimum delay of 0 ps on the inputs covers a master whose clock-to-output
+is shorter than the clock skew between it and the block. An earlier issue of
+the interface had the master change on the clk_core edge that starts the
+marked cycle, which would have left it the inputs' setup slack plus 1 ps
+(276.7 ps at SS in func in run 14e, at ``s_axi_wvalid`` into
+``u_axi_regs/w_data[16]``) instead of 890 ps (ABALONE-DPD design review,
+R26).
 
 Resets
 ------
@@ -487,13 +488,6 @@ Open items
 - Hold at FF has 0.2 ps of margin in run 14e, in func and in shift, on a scan
   link in the region tables. The top's flat STA may see it move with its own
   parasitics and clock arrivals.
-- The interface specification has the AXI4-Lite master change its signals
-  one clk_core period before the clk_half edge that takes them, while the
-  constraints give it 890 ps from the clk_half edge before. The master
-  therefore has 276.7 ps (run 14e, SS) rather than 890 ps, and the hold
-  buffers on the block's input paths cover a hold case that the master
-  never makes. The protocol and the constraints must be brought into line
-  before the top closes the master's timing.
 - The GDS holds no layout for the nine macros. The top must merge its own
   views of fakeram_256x64, fakeregfile_128x64 and fakeram7_64x28, or treat
   them as black boxes in its DRC and LVS.

@@ -39,8 +39,13 @@ s_axi_bresp[1:0], s_axi_bvalid, s_axi_bready, s_axi_araddr[11:0],
 s_axi_arvalid, s_axi_arready, s_axi_rdata[31:0], s_axi_rresp[1:0],
 s_axi_rvalid and s_axi_rready. They are sampled and driven on clk_half rising
 edges. The master outside runs on clk_core. It changes its signals on the
-clk_core edge that starts the cycle marked by half_phase, which is not a
-clk_half edge, and samples the slave's on the clk_half edge that ends it.
+clk_core edge that ends a cycle marked by half_phase, which is a clk_half
+rising edge, and samples the slave's on the next such edge. Each side then
+has 890 ps of the clk_half period outside the block, as the port budgets
+below give. The testbench's master is a zero-delay model that drives its
+signals at the falling clk_core edge inside the marked cycle, so each
+clk_half edge takes the same values as from a master that launched on the
+edge before.
 
 Port timing, counted from the mean clock arrival at the port registers:
 
