@@ -66,4 +66,29 @@ Since 704e05d CI's global placement is neither timing- nor routability-driven,
 because its checks (unconstrained endpoints, constraints that match nothing,
 macros, supplies, and ``signoff run --early``'s constraints and taps) do not
 read the placement's quality. On c67b7e0's clean clone those two modes took
-674 of the flow's 1,731 s. No clean clone has been timed with the change yet.
+674 of the flow's 1,731 s.
+
+A clean clone of 704e05d, run by ``bash .ci/run`` with an empty HOME at
+``FLOW_THREADS=4 SIGNOFF_JOBS=3``, beside run 18's synthesis and placement
+(load average 5 to 9), passed in 1,414 s (23.6 minutes):
+
+=================================== ==========
+step                                704e05d (s)
+=================================== ==========
+model-test, xcheck, divider-proof   12, 11, 22
+coverage                            249
+mutants (with design and bench)     1,120
+synth                               548
+floorplan                           127
+placement to ``3_place_gp``         242
+check_floorplan                     97
+signoff --early                     379
+flow, in all                        1,296
+whole                               1,414
+=================================== ==========
+
+Global placement fell from 785 to 242 s, and the function checks now set
+CI's time, mutants above all, at 3 signoff jobs. CI itself runs at the
+Makefile's 8 flow threads and 8 signoff jobs, which was not timed on a clean
+clone. The flow alone stays at about 21.6 minutes, over the 20 aimed at, as
+long as synthesis takes 9 minutes and ``signoff run --early`` 6.
