@@ -167,11 +167,13 @@ the record of run 15).
 CI time
 ~~~~~~~
 
-CI took 23 to 31 minutes on a shared machine, over the 20 aimed at. Its time
-is the flow's alone. Since 704e05d CI's global placement leaves out the
-timing- and routability-driven modes, which took 674 s of the flow's 1,731 s
-on c67b7e0's clean clone, and no clean clone has been timed since. The record
-of CI time gives the figures.
+Since 704e05d CI's global placement leaves out the timing- and
+routability-driven modes, which took 674 s of the flow's 1,731 s on c67b7e0's
+clean clone. A clean clone of 704e05d then passed in 23.6 minutes at 4 flow
+threads and 3 signoff jobs on a shared machine, over the 20 aimed at. Its
+flow took 21.6 minutes, 9 of them in synthesis and 6 in ``signoff run
+--early``, and the function checks 23.6, 19 of them in mutants. The record of
+CI time gives the figures.
 
 Correlation budget
 ~~~~~~~~~~~~~~~~~~

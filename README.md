@@ -85,8 +85,9 @@ Open items, each with the place of its detail:
   Detailed routing).
 - The ECO's cell step routes in a cut-down copy of the block, and its sizing
   has run on a scratch copy only (the record of run 14e).
-- CI took 23 to 31 minutes against the 20 aimed at, and has not been timed
-  since its global placement was made lighter (the record of CI time).
+- CI took 23.6 minutes on a clean clone of 704e05d at 4 flow threads and 3
+  signoff jobs, against the 20 aimed at; its flow alone took 21.6 (the record
+  of CI time).
 - The correlation budget is measured at LANES 1 only (open items, Correlation
   budget).
 - Signoff's mutants keep the divider's remainder bit 48, which no input
