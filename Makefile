@@ -4,7 +4,8 @@ include flow/flow.mk
 SIGNOFF      = signoff run signoff/abalone_dpd.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all cases model-test xcheck divider-proof bench mutants early early_gp ci ci-function ci-flow clock_slack coverage gatesim signoff
+.PHONY: all cases model-test xcheck divider-proof bench mutants early early_gp ci ci-function ci-flow clock_slack coverage gatesim signoff \
+    handoff handoff-check
 
 all: final
 
@@ -90,6 +91,58 @@ design-stats: final
 	@$(ORFS) vars > /dev/null
 	START_ODB=$(FLOW_RESULTS)/2_floorplan.odb ODB=$(FLOW_RESULTS)/6_final.odb \
 	    openroad -no_splash -threads 2 -exit scripts/design_stats.tcl
+
+# Hand-off views for the transceiver top, from the final database, into
+# build/handoff with a MANIFEST. HANDOFF_RUN names the run in the manifest; by
+# default it is the variant and the start of the final stage's stamp.
+# HANDOFF_FLOW_COMMIT names the commit that built the database, by default the
+# checkout's own, with a + where the checkout has changes.
+HANDOFF_DIR         ?= build/handoff
+HANDOFF_LOGS        ?= build/handoff_logs
+HANDOFF_THREADS     ?= 2
+HANDOFF_RUN         ?=
+HANDOFF_FLOW_COMMIT ?=
+HANDOFF_PATH     = $(abspath $(HANDOFF_DIR))
+HANDOFF_LOG_PATH = $(abspath $(HANDOFF_LOGS))
+HANDOFF_COMMIT   = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . || echo +)
+HANDOFF_NAMES    = '$(or $(HANDOFF_RUN),$(if $(wildcard $(FLOW_STAMPS)/final),$(FLOW_VARIANT)-$(shell cut -c1-12 $(FLOW_STAMPS)/final)))' \
+    $(or $(HANDOFF_FLOW_COMMIT),$(HANDOFF_COMMIT)) $(HANDOFF_COMMIT)
+
+# $(call handoff_tool,VARIABLES,COMMAND): a tool in the flow's environment.
+# Every session gives way to the detailed router if memory runs out.
+handoff_tool = cd $(FLOW_HOME) && . $(FLOW_OBJECTS)/vars.sh && \
+    export HANDOFF_DIR=$(HANDOFF_PATH) HANDOFF_ODB=$(HANDOFF_PATH)/abalone_dpd.odb \
+        HANDOFF_THREADS=$(HANDOFF_THREADS) $(1) && \
+    choom -n 1000 -- $(2)
+
+# $(call handoff_session,LOG,SCRIPT,VARIABLES)
+handoff_session = ($(call handoff_tool,$(3),openroad -no_splash -threads $(HANDOFF_THREADS) -exit \
+        $(PROJECT_DIR)/scripts/$(2))) > $(HANDOFF_LOG_PATH)/$(1).log 2>&1 || \
+    { tail -20 $(HANDOFF_LOG_PATH)/$(1).log; exit 1; }
+
+# Each Liberty model is written in a session of its own, since with several
+# corners loaded the fast model takes the slow clock-to-output.
+handoff: final
+	@$(ORFS) vars > /dev/null
+	rm -rf $(HANDOFF_PATH) $(HANDOFF_LOG_PATH) && mkdir -p $(HANDOFF_PATH) $(HANDOFF_LOG_PATH)
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_PATH)/abalone_dpd.gds
+	cp $(FLOW_RESULTS)/6_final.def $(HANDOFF_PATH)/abalone_dpd.def
+	cp $(FLOW_RESULTS)/6_final.odb $(HANDOFF_PATH)/abalone_dpd.odb
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_PATH)/abalone_dpd.v
+	$(call handoff_session,views,handoff_views.tcl)
+	for mode in func shift; do for corner in SS TT FF; do \
+	    $(call handoff_session,model_$${mode}_$$corner,handoff_model.tcl,HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner); \
+	done; done
+	for mode in func shift; do \
+	    $(call handoff_session,sdc_$$mode,handoff_sdc.tcl,HANDOFF_MODE=$$mode); \
+	done
+	bash scripts/handoff_manifest.sh $(HANDOFF_PATH) $(HANDOFF_NAMES)
+
+# Each view loaded in the tool that consumes it, and the files against the
+# manifest. It fails on any load error, or a warning that it does not allow.
+handoff-check:
+	@$(ORFS) vars > /dev/null
+	$(call handoff_tool,HANDOFF_LOGS=$(HANDOFF_LOG_PATH)/check,bash $(PROJECT_DIR)/scripts/handoff_check.sh)
 
 # What CI runs on every landing. The function checks run beside the flow, which
 # goes as far as global placement in its own variant, so that its database never
