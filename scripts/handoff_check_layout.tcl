@@ -7,7 +7,7 @@ set step $::env(HANDOFF_STEP)
 set failures {}
 
 proc expect {condition message} {
-    if {!$condition} {
+    if {![uplevel 1 [list expr $condition]]} {
         lappend ::failures $message
         puts "handoff_check: $message"
     }

@@ -6,11 +6,10 @@ set project [file dirname [file dirname [file normalize [info script]]]]
 set out $::env(HANDOFF_DIR)
 set step $::env(HANDOFF_STEP)
 source $project/scripts/handoff_corners.tcl
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set failures {}
 
 proc expect {condition message} {
-    if {!$condition} {
+    if {![uplevel 1 [list expr $condition]]} {
         lappend ::failures $message
         puts "handoff_check: $message"
     }
@@ -30,7 +29,7 @@ if {$step eq "sdc"} {
     read_verilog $out/$design.v
     link_design $design
     read_sdc $out/$design.$mode.sdc
-    set clocks [lsort [get_object_name [all_clocks]]]
+    set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
     puts "handoff_check: $design.$mode.sdc: clocks $clocks"
     expect {[llength $clocks] > 0} "$design.$mode.sdc declares no clock"
     set report [with_output_to_variable check_setup -verbose]
@@ -48,7 +47,7 @@ foreach corner $corners {
 }
 read_verilog $out/$design.v
 link_design $design
-set ports [lsort [get_object_name [get_ports *]]]
+set ports [lsort [lmap port [get_ports *] {get_name $port}]]
 puts "handoff_check: $design.v: [llength [get_cells *]] instances, [llength $ports] ports"
 foreach corner $corners {
     read_spef -corner $corner $out/${design}_$corner.spef
@@ -67,8 +66,11 @@ if {![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
 }
 
 # models
-# Each model must have a pin for every port of the netlist, and an arc at
-# every functional port.
+# Each model must have a pin for every port of the netlist and no other, and
+# arcs at the ports of its mode's port clocks. write_timing_model gives none to
+# a port on a clock generated inside the block, so the AXI4-Lite ports and the
+# chains on the divided clocks are counted, not required.
+set required {func {tx_* fb_* dac_* half_phase rx_in* rx_out*} shift {scan_in* scan_out*}}
 foreach mode {func shift} {
     foreach corner $corners {
         set library ${design}_${mode}_$corner
@@ -90,16 +92,24 @@ foreach mode {func shift} {
         set ends {}
         foreach arc_set [$cell timing_arc_sets] {
             incr arcs
-            dict set ends [get_name [$arc_set to]] 1
+            if {[$arc_set to] ne "NULL"} {
+                dict set ends [get_name [$arc_set to]] 1
+            }
         }
         set missing {}
-        foreach port [get_ports {tx_* fb_* dac_* rx_in* rx_out* s_axi_*}] {
+        foreach port [get_ports [dict get $required $mode]] {
             if {![dict exists $ends [get_name $port]]} {
                 lappend missing [get_name $port]
             }
         }
-        puts "handoff_check: $library.lib: [llength $pins] pins, $arcs arcs"
-        expect {[llength $missing] == 0} "$library.lib has no arc ending at [llength $missing] ports, such as [lindex $missing 0]"
+        expect {[llength $missing] == 0} "$library.lib has no arc at [llength $missing] ports, such as [lindex $missing 0]"
+        set bare {}
+        foreach port $ports {
+            if {![dict exists $ends $port]} {
+                dict incr bare [regsub {\[\d+\]$} $port ""]
+            }
+        }
+        puts "handoff_check: $library.lib: [llength $pins] pins, $arcs arcs, no arc at [lsort -stride 2 $bare]"
     }
 }
 finish "netlist, parasitics and models"

@@ -32,6 +32,29 @@ rename handoff_set_driving_cell set_driving_cell
 
 # model
 set library ${design}_${mode}_$corner
-write_timing_model -library_name $library -cell_name $design $out/$library.lib.tmp
+write_timing_model -library_name $library -cell_name $design $out/$library.lib.full
+
+# The database's VDD and VSS ports come out as plain inputs of no
+# capacitance. We leave them out, so that the model's pins are the netlist's
+# ports. The supplies are in the abstract.
+set input [open $out/$library.lib.full]
+set output [open $out/$library.lib.tmp w]
+set skip 0
+foreach line [split [string trimright [read $input] "\n"] "\n"] {
+    if {[regexp {^\s*pin\("?(VDD|VSS)"?\)\s*\{\s*$} $line]} {
+        set skip 1
+    } elseif {$skip} {
+        if {[regexp {^\s*\}\s*$} $line]} {
+            set skip 0
+        } elseif {[string match "*\{*" $line]} {
+            error "handoff_model: the $library model gives a supply pin timing groups"
+        }
+    } else {
+        puts $output $line
+    }
+}
+close $input
+close $output
+file delete $out/$library.lib.full
 file rename -force $out/$library.lib.tmp $out/$library.lib
 puts "handoff_model: $library.lib written"
