@@ -115,10 +115,12 @@ handoff_tool = cd $(FLOW_HOME) && . $(FLOW_OBJECTS)/vars.sh && \
         HANDOFF_THREADS=$(HANDOFF_THREADS) $(1) && \
     choom -n 1000 -- $(2)
 
-# $(call handoff_session,LOG,SCRIPT,VARIABLES)
-handoff_session = ($(call handoff_tool,$(3),openroad -no_splash -threads $(HANDOFF_THREADS) -exit \
+# $(call handoff_session,LOG,SCRIPT,VARIABLES): one timed OpenROAD session
+handoff_session = start=$$(date +%s); \
+    ($(call handoff_tool,$(3),openroad -no_splash -threads $(HANDOFF_THREADS) -exit \
         $(PROJECT_DIR)/scripts/$(2))) > $(HANDOFF_LOG_PATH)/$(1).log 2>&1 || \
-    { tail -20 $(HANDOFF_LOG_PATH)/$(1).log; exit 1; }
+    { tail -20 $(HANDOFF_LOG_PATH)/$(1).log; exit 1; }; \
+    echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_LOG_PATH)/times.log
 
 # Each Liberty model is written in a session of its own, since with several
 # corners loaded the fast model takes the slow clock-to-output.

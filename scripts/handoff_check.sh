@@ -10,7 +10,9 @@ project=$(cd "$(dirname "$0")/.." && pwd)
 out=${HANDOFF_DIR:?}
 logs=${HANDOFF_LOGS:?}
 threads=${HANDOFF_THREADS:-2}
-all_steps="manifest layout database timing sdc_func sdc_shift"
+all_steps="manifest layout database gds timing_SS timing_TT timing_FF"
+all_steps="$all_steps model_func_SS model_func_TT model_func_FF model_shift_SS model_shift_TT model_shift_FF"
+all_steps="$all_steps sdc_func sdc_shift"
 steps=${HANDOFF_CHECK_STEPS:-$all_steps}
 mkdir -p "$logs"
 export HANDOFF_DIR=$out
@@ -79,9 +81,23 @@ run_step layout env HANDOFF_STEP=def \
 run_step database env HANDOFF_STEP=odb \
     choom -n 1000 -- openroad -no_splash -threads "$threads" -exit "$project/scripts/handoff_check_layout.tcl"
 
-# netlist, parasitics and models, then each mode's constraints, in OpenSTA
-run_step timing env HANDOFF_STEP=views \
-    choom -n 1000 -- sta -no_splash -threads "$threads" -exit "$project/scripts/handoff_check_timing.tcl"
+# the GDS in KLayout, against the abstract's outline
+size=$(awk '$1 == "SIZE" {print $2 " " $4; exit}' "$out/abalone_dpd.lef" 2>/dev/null)
+run_step gds choom -n 1000 -- klayout -b -r "$project/scripts/handoff_check_gds.py" \
+    -rd gds="$out/abalone_dpd.gds" -rd width="${size% *}" -rd height="${size#* }"
+
+# netlist and parasitics at each corner, each model, then each mode's
+# constraints, in OpenSTA
+for corner in SS TT FF; do
+    run_step "timing_$corner" env HANDOFF_STEP=views HANDOFF_CORNER=$corner \
+        choom -n 1000 -- sta -no_splash -threads "$threads" -exit "$project/scripts/handoff_check_timing.tcl"
+done
+for mode in func shift; do
+    for corner in SS TT FF; do
+        run_step "model_${mode}_$corner" env HANDOFF_STEP=model HANDOFF_MODE=$mode HANDOFF_CORNER=$corner \
+            sta -no_splash -threads 1 -exit "$project/scripts/handoff_check_timing.tcl"
+    done
+done
 for mode in func shift; do
     run_step "sdc_$mode" env HANDOFF_STEP=sdc HANDOFF_MODE=$mode \
         choom -n 1000 -- sta -no_splash -threads "$threads" -exit "$project/scripts/handoff_check_timing.tcl"
