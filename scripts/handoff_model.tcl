@@ -31,6 +31,9 @@ rename set_driving_cell {}
 rename handoff_set_driving_cell set_driving_cell
 
 # model
+# write_timing_model sets the SDC's derates aside while it measures, so the
+# model carries no OCV and no macro derate. The top's own derate on the
+# block's arcs stands in for them.
 set library ${design}_${mode}_$corner
 write_timing_model -library_name $library -cell_name $design $out/$library.lib.full
 

@@ -9,7 +9,10 @@ source $project/scripts/handoff_corners.tcl
 # The port budgets count from the mean clock arrival at the port registers,
 # which the SDC finds as a reference pin. With every corner loaded it picks the
 # register nearest the mean at each of them, so one file serves the top at
-# every corner.
+# every corner. With three corners loaded the session warns of the macros'
+# shared views (STA-1140) and of XOR and half-adder arcs that the kit's FF RVT
+# library has and its SS one lacks (STA-1111). Neither lies on a clock path,
+# which is all that the reference pins depend on.
 set corners {SS TT FF}
 define_corners {*}$corners
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
