@@ -105,8 +105,8 @@ HANDOFF_FLOW_COMMIT ?=
 HANDOFF_PATH     = $(abspath $(HANDOFF_DIR))
 HANDOFF_LOG_PATH = $(abspath $(HANDOFF_LOGS))
 HANDOFF_COMMIT   = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . || echo +)
-HANDOFF_NAMES    = '$(or $(HANDOFF_RUN),$(if $(wildcard $(FLOW_STAMPS)/final),$(FLOW_VARIANT)-$(shell cut -c1-12 $(FLOW_STAMPS)/final)))' \
-    $(or $(HANDOFF_FLOW_COMMIT),$(HANDOFF_COMMIT)) $(HANDOFF_COMMIT)
+HANDOFF_RUN_NAME = $(or $(HANDOFF_RUN),$(if $(wildcard $(FLOW_STAMPS)/final),$(FLOW_VARIANT)-$(shell cut -c1-12 $(FLOW_STAMPS)/final)))
+HANDOFF_NAMES    = '$(HANDOFF_RUN_NAME)' $(or $(HANDOFF_FLOW_COMMIT),$(HANDOFF_COMMIT)) $(HANDOFF_COMMIT)
 
 # $(call handoff_tool,VARIABLES,COMMAND): a tool in the flow's environment.
 # Every session gives way to the detailed router if memory runs out.
@@ -125,6 +125,7 @@ handoff_session = start=$$(date +%s); \
 # Each Liberty model is written in a session of its own, since with several
 # corners loaded the fast model takes the slow clock-to-output.
 handoff: final
+	@[ -n '$(HANDOFF_RUN_NAME)' ] || { echo "handoff: no final stamp to name the run by; give HANDOFF_RUN"; exit 1; }
 	@$(ORFS) vars > /dev/null
 	rm -rf $(HANDOFF_PATH) $(HANDOFF_LOG_PATH) && mkdir -p $(HANDOFF_PATH) $(HANDOFF_LOG_PATH)
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_PATH)/abalone_dpd.gds
