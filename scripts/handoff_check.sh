@@ -1,10 +1,12 @@
 #!/bin/bash
-# Loads each hand-off view in the tool that consumes it. Every step runs, and
-# the check fails at the end if a step failed: a tool that stops, a missing
-# last line, an error, or a warning that is not allowed below.
-# Usage: HANDOFF_DIR=build/handoff HANDOFF_LOGS=... scripts/handoff_check.sh
-# (in the flow's environment: TECH_LEF, SC_LEF, ADDITIONAL_LEFS, the Liberty lists)
-# HANDOFF_CHECK_STEPS picks steps while working; the check then never passes.
+# Hand-off views, each loaded in the tool that consumes it
+# Usage: HANDOFF_DIR=build/handoff HANDOFF_LOGS=... scripts/handoff_check.sh, in
+# the flow's environment (TECH_LEF, SC_LEF, ADDITIONAL_LEFS, the Liberty lists)
+#
+# Every step runs, and the check fails at the end if one failed. A step fails
+# on a tool that stops, a missing last line, an error, or a warning that is
+# not allowed below. HANDOFF_CHECK_STEPS picks steps while working; the check
+# then never passes.
 
 project=$(cd "$(dirname "$0")/.." && pwd)
 out=${HANDOFF_DIR:?}

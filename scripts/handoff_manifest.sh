@@ -1,6 +1,5 @@
 #!/bin/bash
-# Writes MANIFEST beside the hand-off views: each file with the commit and
-# run that made it, its size in bytes and its sha256.
+# MANIFEST of the hand-off views: file, commit, run, bytes, sha256
 # Usage: scripts/handoff_manifest.sh DIR RUN FLOW_COMMIT VIEWS_COMMIT
 # FLOW_COMMIT made the files copied from the final database (GDS, DEF,
 # database and netlist), VIEWS_COMMIT the views written from them.
