@@ -18,7 +18,10 @@ leaves it. The flow's stages were not run again::
 
 The views were made by bce825d, one session after another at 2 threads, in
 1,980 s. The later commits change only the check, the session times in the
-log and comments.
+log and comments. A second ``make handoff`` at 8c060ed, into another folder,
+was stopped after its fourth session when the machine's memory was needed
+elsewhere. Its abstract and its three functional models have the first run's
+sha256, and its SPEF differs only in the ``*DATE`` line.
 
 The views
 ---------
