@@ -93,7 +93,7 @@ design-stats: final
 	    openroad -no_splash -threads 2 -exit scripts/design_stats.tcl
 
 # Hand-off views for the transceiver top, from the final database, into
-# build/handoff with manifest.txt. HANDOFF_RUN names the run in the manifest; by
+# build/handoff with a MANIFEST. HANDOFF_RUN names the run in the manifest; by
 # default it is the variant and the start of the final stage's stamp.
 # HANDOFF_FLOW_COMMIT names the commit that built the database, by default the
 # checkout's own, with a + where the checkout has changes.

@@ -56,21 +56,21 @@ check_manifest() {
     local faults
     faults=$(
         cd "$out" || exit
-        [ -s manifest.txt ] || echo "no manifest.txt"
-        grep -v '^#' manifest.txt 2>/dev/null | while read -r file commit run bytes sha; do
+        [ -s MANIFEST ] || echo "no MANIFEST"
+        grep -v '^#' MANIFEST 2>/dev/null | while read -r file commit run bytes sha; do
             [ -f "$file" ] || { echo "$file is missing"; continue; }
             [ "$(stat -c %s "$file")" = "$bytes" ] || echo "$file has $(stat -c %s "$file") bytes, the manifest $bytes"
             [ "$(sha256sum "$file" | cut -d' ' -f1)" = "$sha" ] || echo "$file does not match its sha256"
         done
-        for file in $(ls | grep -v '^manifest\.txt$'); do
-            grep -q "^$file " manifest.txt 2>/dev/null || echo "$file is not in the manifest"
+        for file in $(ls | grep -v '^MANIFEST$'); do
+            grep -q "^$file " MANIFEST 2>/dev/null || echo "$file is not in the manifest"
         done
     )
     if [ -n "$faults" ]; then
         echo "$faults" | sed 's/^/handoff_check: /'
         return 1
     fi
-    echo "handoff_check: manifest.txt: every file matches its size and sha256"
+    echo "handoff_check: MANIFEST: every file matches its size and sha256"
     echo "handoff_check: manifest loaded"
 }
 

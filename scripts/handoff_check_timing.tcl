@@ -69,7 +69,7 @@ if {$step eq "model"} {
     set ports [lsort $ports]
     expect {[llength $ports] > 0} "no ports read from $design.v"
 
-    set library ${design}_${mode}_[string tolower $corner]
+    set library ${design}_${mode}_$corner
     read_liberty $out/$library.lib
     set cell [get_lib_cells -quiet $library/$design]
     if {$cell eq ""} {
@@ -123,8 +123,7 @@ read_verilog $out/$design.v
 link_design $design
 set ports [lsort [lmap port [get_ports *] {get_name $port}]]
 puts "handoff_check: $design.v: [llength [get_cells *]] instances, [llength $ports] ports"
-set spef ${design}_[string tolower $corner].spef
-read_spef $out/$spef
+read_spef $out/${design}_$corner.spef
 
 # Every driver with a load must be annotated. The tree builder's dummy loads
 # (clkload*) and the unread inputs drive nothing, so they have no net to
@@ -158,12 +157,12 @@ foreach line [lrange [split $report "\n"] 1 end] {
         set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
     }
     if {$others > 0} {
-        expect 0 "$name drives a load and has no parasitics in $spef"
+        expect 0 "$name drives a load and has no parasitics in ${design}_$corner.spef"
     } else {
         incr unloaded
     }
 }
-expect {$partial == 0} "$partial drivers are partly annotated in $spef"
-puts "handoff_check: $spef: $unannotated drivers not annotated, $unloaded of them without a load"
+expect {$partial == 0} "$partial drivers are partly annotated in ${design}_$corner.spef"
+puts "handoff_check: ${design}_$corner.spef: $unannotated drivers not annotated, $unloaded of them without a load"
 
 finish "netlist and parasitics at $corner"

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Manifest of the hand-off views: file, commit, run, bytes, sha256
+# MANIFEST of the hand-off views: file, commit, run, bytes, sha256
 # Usage: scripts/handoff_manifest.sh DIR RUN FLOW_COMMIT VIEWS_COMMIT
 # FLOW_COMMIT made the files copied from the final database (GDS, DEF,
 # database and netlist), VIEWS_COMMIT the views written from them.
@@ -12,11 +12,11 @@ views_commit=$4
 flow_files="abalone_dpd.gds abalone_dpd.def abalone_dpd.odb abalone_dpd.v"
 
 cd "$dir"
-manifest=manifest.txt.tmp
+manifest=MANIFEST.tmp
 {
     echo "# abalone_dpd hand-off views, written by scripts/handoff_manifest.sh"
     echo "# file commit run bytes sha256"
-    for file in $(ls | grep -v '^manifest\.txt' | sort); do
+    for file in $(ls | grep -v '^MANIFEST' | sort); do
         commit=$views_commit
         case " $flow_files " in
             *" $file "*) commit=$flow_commit ;;
@@ -24,5 +24,5 @@ manifest=manifest.txt.tmp
         echo "$file $commit $run $(stat -c %s "$file") $(sha256sum "$file" | cut -d' ' -f1)"
     done
 } > $manifest
-mv $manifest manifest.txt
-grep -v '^#' manifest.txt | column -t
+mv $manifest MANIFEST
+grep -v '^#' MANIFEST | column -t

@@ -15,7 +15,7 @@ read_corner_libraries $corner
 
 # design and parasitics
 read_db $::env(HANDOFF_ODB)
-read_spef $out/${design}_[string tolower $corner].spef
+read_spef $out/${design}_$corner.spef
 
 # constraints
 # write_timing_model counts the clock port's driving cell into every arc, so
@@ -34,7 +34,7 @@ rename handoff_set_driving_cell set_driving_cell
 # write_timing_model sets the SDC's derates aside while it measures, so the
 # model carries no OCV and no macro derate. The top's own derate on the
 # block's arcs stands in for them.
-set library ${design}_${mode}_[string tolower $corner]
+set library ${design}_${mode}_$corner
 write_timing_model -library_name $library -cell_name $design $out/$library.lib.full
 
 # The database's VDD and VSS ports come out as plain inputs of no

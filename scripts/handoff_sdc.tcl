@@ -21,7 +21,7 @@ foreach corner $corners {
 }
 read_db $::env(HANDOFF_ODB)
 foreach corner $corners {
-    read_spef -corner $corner $out/${design}_[string tolower $corner].spef
+    read_spef -corner $corner $out/${design}_$corner.spef
 }
 
 # constraints

@@ -59,10 +59,10 @@ if {[llength $shared]} {
 # this session times nothing, so it is given none.
 source $project/flow/eco_extract.tcl
 set ::env(CORNERS) ""
-set spef $out/${design}_ss.spef
+set spef $out/${design}_SS.spef
 eco_extract $spef.tmp
 file rename -force $spef.tmp $spef
-foreach corner {tt ff} {
+foreach corner {TT FF} {
     file copy -force $spef $out/${design}_$corner.spef
 }
-puts "handoff_views: ${design}_ss.spef written and copied for TT and FF"
+puts "handoff_views: ${design}_SS.spef written and copied for TT and FF"
