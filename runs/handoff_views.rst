@@ -19,7 +19,7 @@ leaves it. The flow's stages were not run again::
 The views were made by bce825d, one session after another at 2 threads, in
 1,980 s. The later commits change only the check, the session times in the
 log and comments. A second ``make handoff`` at 8c060ed, into another folder,
-was stopped after its fourth session when the machine's memory was needed
+was stopped in its fifth session when the machine's memory was needed
 elsewhere. Its abstract and its three functional models have the first run's
 sha256, and its SPEF differs only in the ``*DATE`` line.
 
@@ -97,8 +97,8 @@ shift, TT    740    scan_clk 144.6, 508.3            the same
 shift, FF    740    scan_clk 124.0, 427.6            the same
 ============ ====== ================================ =================================
 
-The shortest clk_core path (25.4 ps at SS) ends at the divider flops, which
-are clocked from the root ahead of the tree.
+The shortest clk_core path (25.4 ps at SS) was not traced. The divider
+flops, which are clocked from the root ahead of the tree, are its likely end.
 
 The functional models hold no arc at any port of clk_half or clk_qtr: the 106
 AXI4-Lite ports with s_axi_aresetn, and the scan ports of chains 3 to 6 in
