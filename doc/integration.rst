@@ -426,7 +426,9 @@ die edge above the band, and the block takes their signals across it.
 Hand-off files
 --------------
 
-``make handoff`` writes the hand-off views into ``build/handoff/``.
+``make handoff`` writes the hand-off views into ``build/handoff/``, and
+``make handoff-check`` loads each in the tool that reads it (the record of
+the hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -442,26 +444,30 @@ Hand-off files
      - Abstract for the top's placement and routing: the outline, every pin
        on its layer and edge, obstructions on M1 to M7, and the M8 and M9
        straps as the supply pins.
-   * - ``abalone_dpd_func_ss.lib``, ``abalone_dpd_func_tt.lib``,
-       ``abalone_dpd_func_ff.lib``
+   * - ``abalone_dpd_func_SS.lib``, ``abalone_dpd_func_TT.lib``,
+       ``abalone_dpd_func_FF.lib``
      - Port timing in functional mode at SS, TT and FF, for the top's STA.
-   * - no shift model
-     - In shift mode every port has 4 ns of the 10 ns scan_clk period on
-       each side, which the shift SDC states, so the top's test logic is
-       timed to that budget.
+       The models have no arcs at the ports timed against clk_half and
+       clk_qtr (the AXI4-Lite slave, s_axi_aresetn and scan chains 3 to 6),
+       since those clocks are generated inside the block, and they carry no
+       derate. The top times those ports from the SDC's budgets, or flat.
+   * - ``abalone_dpd_shift_SS.lib``, ``abalone_dpd_shift_TT.lib``,
+       ``abalone_dpd_shift_FF.lib``
+     - Port timing in shift mode, against scan_clk.
    * - ``abalone_dpd.v``
      - Final netlist, for the top's netlist, LVS and gate-level simulation.
-   * - ``abalone_dpd_ss.spef``, ``abalone_dpd_tt.spef``,
-       ``abalone_dpd_ff.spef``
-     - Parasitics of the routed block at each corner, for flat STA at the
-       top.
+   * - ``abalone_dpd_SS.spef``, ``abalone_dpd_TT.spef``,
+       ``abalone_dpd_FF.spef``
+     - Parasitics of the routed block, for flat STA at the top. The kit has
+       one set of extraction rules, so the three files are one extraction.
    * - ``abalone_dpd.func.sdc``, ``abalone_dpd.shift.sdc``
      - The block's constraints in each mode, for flat STA and as the source
        of the budgets above.
    * - ``abalone_dpd.odb``, ``abalone_dpd.def``
      - The routed database and its DEF.
-   * - ``manifest.txt``
-     - The commit and the run that made the files, with a hash of each.
+   * - ``MANIFEST``
+     - The commit and the run that made the files, with the size and
+       sha256 of each.
 
 What was not checked
 --------------------
