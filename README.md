@@ -94,6 +94,10 @@ Open items, each with the place of its detail:
   reaches (ABALONE-DPD verification, Divider numerator range).
 - Placement regions are off, since global placement did not converge with
   them (open items, Placement regions).
+- The functional Liberty models have no arcs at the ports timed against
+  clk_half and clk_qtr (the AXI4-Lite slave, s_axi_aresetn, scan chains 3 to
+  6), which are generated inside the block, and carry no derate (the record
+  of the hand-off views).
 - Shift mode holds the scan flops' SE pins at 1, and the final stage draws
   lost wire ends into the GDS (open items, Shift-mode clocks and GDS stream).
 
