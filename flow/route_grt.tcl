@@ -15,13 +15,15 @@ set_global_routing_layer_adjustment M4-M7 0.15
 # Clock layers and the trunk rule
 # The global router holds only the clock nets without a register clock pin (the
 # trunks) to the clock range, and leaf nets follow the signal range. Trunks get
-# double width and spacing on M4 to M7 in place of the tree's own rule (double
-# spacing on its root and delay nets), so that each net has one rule and costs
-# two tracks on every layer it may use. A leaf net loses any rule, since M2 and
-# M3 have no track to spare.
+# double spacing on M4 to M7 in place of the tree's own rule (double spacing on
+# its root and delay nets), so that each net has one rule on every layer it may
+# use. The width stays single: M4 to M7 allow only the widths of their width
+# tables (0.024, then 0.12 um and up), and at double width run 18's detailed
+# router left 1,096 Rect Only violations on trunk nets in its fifth pass. A
+# leaf net loses any rule, since M2 and M3 have no track to spare.
 set_routing_layers -clock M4-M7
 set block [ord::get_db_block]
-create_ndr -name clock_trunk -width {M1:M3 *1 M4:M7 *2 M8:Pad *1} -spacing {M1:M3 *1 M4:M7 *2 M8:Pad *1}
+create_ndr -name clock_trunk -width {M1:Pad *1} -spacing {M1:M3 *1 M4:M7 *2 M8:Pad *1}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunks 0
 set tree_rules 0
