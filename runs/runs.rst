@@ -32,6 +32,8 @@ run   stage      commit       WNS       TNS        hold WNS  overflow   DRC     
 15    global rt. 04492a5      +10.3     0          repaired  0          stopped   \-           r15_clock_rework
 16    global rt. bf04e08      -12.3     \-         repaired  0          \-        \-           r15_clock_rework
 17    global rt. ace3b23      +20.0     \-         repaired  0          stopped   \-           r15_clock_rework
+18    det. route 83a8f99      +20.0     \-         repaired  0          stopped   \-           r18_closing_attempt
+19    det. route 284b9f6      \-        \-         \-        \-         \-        \-           r18_closing_attempt
 ===== ========== ============ ========= ========== ========= ========== ========= ============ ======================
 
 Run 1a is LANES 1 and run 1b LANES 2, on the RTL of the working tree after
@@ -128,3 +130,12 @@ stage inputs from a clean checkout.
 
 The record of CI time (``ci_time``) gives the time of CI's steps on clean
 clones, before and after the function checks ran beside the flow.
+
+Run 18 is ``make signoff`` from a clean clone of 83a8f99, the stages of run
+17. Its slack and overflow are its global route's, equal to run 17's. Its
+detailed route was stopped in its seventh pass with about 1,100 violations
+left, most of them Rect Only on the clock trunks' double-width wires.
+
+Run 19 takes run 18's tree stage through global and detailed routing with
+the trunk rule of 284b9f6 (single width, double spacing). Its row is filled
+in when it has figures.
