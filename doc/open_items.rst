@@ -164,6 +164,13 @@ global-route layers). On run 15's placement they left an overflow that 54
 extra iterations did not remove, so the flow now uses 0.6 and 0.5 (04492a5,
 the record of run 15).
 
+Run 18, the first detailed route with these adjustments and the trunk rule,
+left 39,851 violations after its first pass (31 minutes) and peaked at
+42.9 GB, against the 36 GB aimed at. After its fifth pass 1,096 of its 1,202
+violations were Rect Only on the trunks' double-width wires, since M4 and M5
+allow only the widths of their width tables, and the run was stopped. Since
+284b9f6 the trunk rule doubles the spacing alone (the record of run 18).
+
 CI time
 ~~~~~~~
 

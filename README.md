@@ -66,9 +66,14 @@ insertion, skew and the crossing pairs at SS in run 14, and its four rows stand
 in `signoff/pending`.
 
 Runs 15 to 17 build the clock rework and the prefix adders, and run 17 meets
-every row of the clock report after the tree, with estimated wires. None of
-them has been routed and signed off yet. The whole state, with the RTL's
-changes since RTL freeze, is in the ABALONE-DPD open items (State).
+every row of the clock report after the tree, with estimated wires. Run 18,
+the closing build from a clean clone of 83a8f99, reproduced run 17 to global
+route, and its detailed route was stopped with about 1,100 violations left,
+1,096 of them Rect Only on the clock trunks' double-width wires, which M4 and
+M5 do not allow (the record of run 18). Since 284b9f6 the trunk rule doubles
+only the spacing, and run 19 routes run 18's tree with it. None of these
+builds has been signed off. The whole state, with the RTL's changes since
+RTL freeze, is in the ABALONE-DPD open items (State).
 
 Open items, each with the place of its detail:
 
@@ -81,8 +86,10 @@ Open items, each with the place of its detail:
   tree-buffer swaps have not acted in a run of the flow (open items, Setup
   margin).
 - The block has 2.5 times the plan's cell count (open items, Size).
-- Detailed routing needs up to 44 GB of the machine's 47 GB (open items,
-  Detailed routing).
+- Detailed routing needs up to 44 GB of the machine's 47 GB, 42.9 GB in run
+  18 against the 36 aimed at (open items, Detailed routing).
+- The AXI4-Lite master's launch edge was corrected in the interface to the
+  clk_half edge that the 890 ps budgets assume (design review, R26).
 - The ECO's cell step routes in a cut-down copy of the block, and its sizing
   has run on a scratch copy only (the record of run 14e).
 - CI took 23.6 minutes on a clean clone of 704e05d at 4 flow threads and 3
