@@ -49,9 +49,9 @@ gatesim: final
 	bash scripts/divider_phase.sh rtl
 	NETLIST=$(FINAL_NETLIST) bash scripts/divider_phase.sh netlist
 
-# The whole sign-off: every result from the RTL to GDS, the signoff command, then
-# our own checks of what it does not measure. Every step runs, and the target
-# fails at the end if any of them failed.
+# whole sign-off
+# Every step runs even when one before it fails, and the target fails at the
+# end if any of them failed.
 SIGNOFF_STEPS = \
     signoff-run \
     clock-report \
@@ -70,7 +70,7 @@ signoff: final
 	echo "signoff steps all passed"
 
 # SIGNOFF_RUN_ARGS=--record writes runs/signoff.csv, after a change that moves
-# the main figures. Run 6's whole run was made with it.
+# the main figures.
 SIGNOFF_RUN_ARGS ?=
 signoff-run: final
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS)
@@ -91,26 +91,23 @@ design-stats: final
 	START_ODB=$(FLOW_RESULTS)/2_floorplan.odb ODB=$(FLOW_RESULTS)/6_final.odb \
 	    openroad -no_splash -threads 2 -exit scripts/design_stats.tcl
 
-# What CI runs on every landing. The function checks run beside the flow, which
-# goes as far as global placement in its own variant, so that its database never
-# meets the full flow's stamps. The floorplan check and signoff --early then read
-# that database side by side. The shell starts the parallel parts, and each
-# step is a make of its own at -j1, since ORFS's stage targets break under
-# make -j. Every function step runs, the flow stops at its first failed stage,
-# each step is timed into build/ci/times.log, and the target fails at the end
-# if any step failed.
+# CI
+# The function checks run beside the flow, which goes as far as global
+# placement in its own variant, so that its database never meets the full
+# flow's stamps. The shell starts the parallel parts, and each step is a make
+# of its own at -j1, since ORFS's stage targets break under make -j.
 CI_VARIANT = ci
 CI_LOGS    = build/ci
 CI_FUNCTION_STEPS = model-test xcheck divider-proof coverage mutants
 CI_FLOW_STEPS     = synth floorplan place_gp
 
-# CI's global placement is neither timing- nor routability-driven. Its checks
-# (unconstrained endpoints, constraints that match nothing, macros, supplies,
-# signoff --early's constraints and taps) don't read the placement's quality,
-# and the two modes took 674 of the flow's 1,731 s on c67b7e0's clean clone.
+# CI's global placement is neither timing- nor routability-driven, since its
+# checks (unconstrained endpoints, constraints that match nothing, macros,
+# supplies, signoff --early's constraints and taps) don't read the placement's
+# quality. The two modes took 674 of the flow's 1,731 s on c67b7e0's clean clone.
 CI_FLOW_ARGS = FLOW_ARGS='GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0'
 
-# $(call ci_step,TARGET,VARIANT[,MAKE ARGUMENTS]): one timed step; sets status
+# $(call ci_step,TARGET,VARIANT[,MAKE ARGUMENTS]): one timed step, which sets status
 ci_step = start=$$(date +%s); \
     $(MAKE) --no-print-directory -j1 FLOW_VARIANT=$(2) $(3) $(1); status=$$?; \
     echo "$(1): $$(( $$(date +%s) - start )) s$$([ $$status -eq 0 ] || echo ', failed')" >> $(CI_LOGS)/times.log

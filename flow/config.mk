@@ -48,9 +48,9 @@ export CLOCK_GATE_CELL         = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS    = 4
 
 # floorplan
-# The outline was frozen with the RTL at 38,996 um2 (run 14), and the specification
-# holds the die within one point of utilization of it. The prefix adders of
-# eeb710c added 365 um2 of cells, so the core is sized at 53.6% to stay inside.
+# The die stays within one point of utilization of the 38,996 um2 outline that
+# was frozen with the RTL (run 14). The prefix adders add 365 um2 of cells, so
+# the core is sized at 53.6% to stay inside it.
 export CORE_UTILIZATION  = 53.6
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN       = 1
@@ -113,10 +113,10 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_grt.tcl
 
 # detailed routing
-# The detailed router stops after 20 passes. Runs 6 and 7 were down to 2 and 4
-# violations by their 10th and 12th passes and never cleared them. Run 6 spent
-# 10 minutes on the 49 passes after that, while run 7's took 1.5 to 9 minutes
-# each from its 16th pass on.
+# The detailed router stops after 20 passes, since the last few violations
+# were not cleared by later passes, which took 1.5 to 9 minutes each. Runs 6
+# and 7 were down to 2 and 4 violations by their 10th and 12th passes and kept
+# them to the end.
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # finishing

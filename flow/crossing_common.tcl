@@ -1,5 +1,4 @@
-# Clock arrivals at crossing register pairs, and pads on leaf nets, for the
-# tree stage and the pads stage
+# Crossing arrivals and leaf pads, shared by the tree and pads stages
 
 # clock arrival at each register clock pin, late side of the slow corner, by the
 # pin's database terminal
@@ -92,9 +91,9 @@ proc pad_leaves {wanted pad_cell step_ps} {
 }
 
 # Pads ahead of each leaf's own buffer, for leaves whose registers all want the
-# same lead: the leaf buffer keeps driving the registers. A pad that drove a
-# clk_qtr leaf's 24 registers itself gave 63.9 ps of clock slew at SS. Returns
-# the number of pads.
+# same lead, so that the leaf buffer keeps driving the registers. A pad that
+# drove a clk_qtr leaf's 24 registers itself gave 63.9 ps of clock slew at SS
+# (run 16). Returns the number of pads.
 proc pad_leaf_buffers {wanted pad_cell step_ps} {
     set block [ord::get_db_block]
     set leaves {}

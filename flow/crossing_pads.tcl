@@ -1,6 +1,4 @@
-# Crossing pads: clk_core registers that trade data with clk_half or clk_qtr
-# registers move behind pads on their leaf nets, where the divided clock
-# reaches its partners later than the aim
+# Crossing pads on clk_core leaf nets
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -1,4 +1,4 @@
-# Before the clock tree: clock roots at their ports, taps off the roots
+# Clock roots and taps before the clock tree
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -127,9 +127,9 @@ insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net test_mode -buffer_name test_m
     -location [list [expr {$test_x / double($dbu)}] [expr {([$core yMin] + 2 * $dbu) / double($dbu)}]]
 
 # Each port buffer drives the long wire north to a buffer beside each group of
-# muxes, the clk_rx mux in the west and the other three at clk_core. Run 5 had
-# the wire end on the mux pins: 836 ps of slew on test_mode and 518 ps on
-# scan_clk at the clk_rx mux, against a limit of 320.
+# muxes, the clk_rx mux in the west and the other three at clk_core. A wire
+# that ended on the mux pins gave 836 ps of slew on test_mode and 518 ps on
+# scan_clk at the clk_rx mux (run 5), against a limit of 320.
 proc split_at_groups {block port_buffer cell name groups} {
     set dbu [$block getDbUnitsPerMicron]
     set net [[$port_buffer findITerm Y] getNet]
@@ -158,9 +158,9 @@ proc split_at_groups {block port_buffer cell name groups} {
             -location [list [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}]] \
             -buffer_name ${name}_${group}_side -net_name ${name}_${group}_net
         puts "cts_prepare: $name to the $group muxes through its own buffer: $pins"
-        # A wire over 150 um gets a repeater halfway. Run 6 had none: the
-        # 340 um from the port buffers to the clk_rx mux group gave 552 ps of
-        # slew at the group's buffers, against 320.
+        # A wire over 150 um gets a repeater halfway, since the 340 um from
+        # the port buffers to the clk_rx mux group gave 552 ps of slew at the
+        # group's buffers without one (run 6), against 320.
         lassign [$port_buffer getLocation] px py
         if {abs($px - $gx) + abs($py - $gy) > 150 * $dbu} {
             set side [lindex [root_cells $block [list "*${name}_${group}_side*"]] 0]

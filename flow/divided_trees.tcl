@@ -1,21 +1,11 @@
-# clk_half and clk_qtr trees, built here before the tree builder runs
-#
-# The tree builder gave the divided clocks trees as deep as clk_core's (six and
-# seven stages under their roots in run 14), so they ended 98 and 132 ps after
-# clk_core on top of their divider stage. We build them in four stages instead,
-# from the sinks up: a leaf buffer for every group of registers, a tap above
-# every group of leaves, a mid buffer above every group of taps and clock gates,
-# and the root. A clock gate stands in for a tap, so gated and free registers
-# sit equally deep, and large gates are cloned so that each copy feeds one local
-# group. Each macro gets its own buffer at the leaf level. The tree builder then
-# leaves these nets alone.
+# clk_half and clk_qtr trees, built before the tree builder runs
 
 set divided_leaf_sinks 24
 set divided_gate_sinks 160
 
-# A leaf group also splits while it spans more than 30 um (half perimeter): 23
-# registers over 57 x 43 um gave 59 ps of clock-pin slew at TT behind a BUFx12
-# with estimated wires, against sign-off's 60.
+# A leaf group also splits while it spans more than 30 um (half perimeter),
+# since 23 registers over 57 x 43 um gave 59 ps of clock-pin slew at TT behind
+# a BUFx12 with estimated wires, against sign-off's 60.
 set divided_leaf_span 30.0
 
 # clk_half's sinks reach from the capture macros to the banks on the east edge,

@@ -1,21 +1,8 @@
-# Cell ECO, deciding: delay cells for the last hold misses and larger cells
-# for the last setup misses, in one mode at one corner
-#
-# Each session reads the routed database and the extraction, makes the edits
-# that the sessions before it listed, and adds its own. At the fast corner it
-# inserts a delay cell ahead of each load pin that misses hold; at the slow
-# corner it takes a delay cell down where the pin's setup falls under the aim,
-# and sizes up the cells on paths that miss setup. It writes only the list:
-# eco_cells_apply.tcl makes the edits on the database as routed, since this
-# session's extraction drops the router's patches (eco_vt.tcl says more).
-#
-# ABALONE_ECO_MODE (func or shift), ABALONE_ECO_CORNER (slow or fast).
-# ABALONE_ECO_IN, ABALONE_ECO_SPEF and ABALONE_ECO_EDITS name the database, the
-# extraction and the list under the results folder. Where the extraction is
-# missing, this session makes it.
+# Cell ECO decisions in one mode at one corner
 
 source $::env(ABALONE_FLOW)/eco_session.tcl
 
+# edits of the sessions before
 # The new nets take placement estimates and every other net the extraction,
 # so the estimate comes first and the extraction is read over it.
 set edits_file $::env(RESULTS_DIR)/$::env(ABALONE_ECO_EDITS)
@@ -38,10 +25,11 @@ if {[file exists $spef]} {
 puts "eco_cells: $mode, $corner corner, [llength $edits] edits from the sessions before"
 eco_summary "$mode $corner before cell edits"
 
-# Slack aims (ps): an endpoint under the trigger is repaired up to the aim,
-# which leaves room for the rerouted nets. ABALONE_ECO_SETUP_TRIGGER may raise
-# the setup trigger, to see cells sized in a test. Hold triggers at 2 ps, since
-# on run 14e this extraction read +0.2 ps where sign-off read +0.159.
+# slack aims (ps)
+# An endpoint under the trigger is repaired up to the aim, which leaves room
+# for the rerouted nets. ABALONE_ECO_SETUP_TRIGGER may raise the setup trigger,
+# to see cells sized in a test. Hold triggers at 2 ps, since this extraction
+# can read a little above sign-off (+0.2 against +0.159 ps in run 14e).
 set hold_trigger 2.0
 set hold_aim 5.0
 set setup_trigger [expr {[info exists ::env(ABALONE_ECO_SETUP_TRIGGER)] ? $::env(ABALONE_ECO_SETUP_TRIGGER) : 0.0}]
@@ -234,6 +222,9 @@ if {$corner eq "slow"} {
     puts "eco_cells: [dict size $sized] cells sized up for setup"
 }
 
+# Only the list is written, and eco_cells_apply.tcl makes the edits on the
+# database as routed, because this session's extraction drops the router's
+# patches.
 eco_write_edits $edits_file $edits
 set buffer_count [llength [lsearch -all -index 0 $edits buffer]]
 puts "eco_cells: $mode $corner: [llength $edits] edits listed, $buffer_count delay cells and [expr {[llength $edits] - $buffer_count}] sizes"

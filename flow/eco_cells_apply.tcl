@@ -1,12 +1,7 @@
-# Cell ECO, making the edits that eco_cells.tcl listed on the database as routed
+# Cell ECO edits on the database as routed
 #
-# The session extracts nothing, so the router's patches on untouched nets
-# stay. Only the new and resized cells are legalized, into room made by taking
-# out the fill around them. The nets on their pins lose their wires and are
-# routed globally; eco_cells_route.tcl gives them their detailed routes.
-#
-# ABALONE_ECO_IN, ABALONE_ECO_OUT, ABALONE_ECO_EDITS and ABALONE_ECO_NETS: the
-# databases, the list of edits and the nets to route, under the results folder.
+# This session extracts nothing, so that the router's patches on untouched
+# nets stay.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -133,6 +128,7 @@ dict for {name net} $reroute {
 puts "eco_cells_apply: [dict size $reroute] nets to route again: [dict keys $reroute]"
 global_route -end_incremental
 
+# The detailed routes come from eco_cells_route.tcl, which reads this list.
 set handle [open $::env(RESULTS_DIR)/$::env(ABALONE_ECO_NETS) w]
 foreach name [dict keys $reroute] {
     puts $handle [list $name]

@@ -1,14 +1,4 @@
-# Cell ECO, checking the routed result in one mode at one corner
-#
-# The session extracts the database that eco_cells_apply.tcl wrote, or reads
-# that extraction where an earlier check made it, and writes no database. It
-# fails when the router left violations or open nets, or when a pin that an
-# edit was for still misses setup or hold. Misses elsewhere are reported and
-# left to sign-off.
-#
-# ABALONE_ECO_MODE, ABALONE_ECO_CORNER; ABALONE_ECO_IN, ABALONE_ECO_SPEF,
-# ABALONE_ECO_EDITS under the results folder, and ABALONE_ECO_DRC, the
-# router's report, under the reports folder.
+# Cell ECO check in one mode at one corner
 
 source $::env(ABALONE_FLOW)/eco_session.tcl
 set spef $::env(RESULTS_DIR)/$::env(ABALONE_ECO_SPEF)
@@ -76,6 +66,7 @@ foreach edit $edits {
 }
 
 # misses left elsewhere
+# These are reported and left to sign-off.
 foreach min_max {min max} {
     set count [llength [find_timing_paths -path_delay $min_max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
     puts "eco_cells_check: $mode $corner: $count endpoints miss [expr {$min_max eq {min} ? {hold} : {setup}}]"

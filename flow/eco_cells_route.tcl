@@ -1,21 +1,4 @@
-# Cell ECO, detailed routing of the nets that eco_cells_apply.tcl opened, in
-# a cut-down copy of the block
-#
-# The detailed router has no way to work on part of a block: on run 14's
-# database, with two nets to route, its first pass went over the whole die
-# and held 28 GB a tenth of the way through. This session therefore keeps
-# only a window around the open nets. Every other net whose wires reach the
-# window becomes a special net with the same shapes and no pins, so that the
-# router holds it as an obstacle, and the rest of the block and its cells go,
-# with blockages outside the window to keep the new routes in it. The routed nets are written as DEF, which
-# eco_cells_splice.tcl writes into the database as routed. This session
-# writes no database.
-#
-# ABALONE_ECO_IN, ABALONE_ECO_NETS and ABALONE_ECO_EDITS under the results
-# folder; ABALONE_ECO_DEF, the routed nets; ABALONE_ECO_DRC, the router's
-# report, under the reports folder. With ABALONE_ECO_RELEASE set to 1, the
-# nets whose wires on M1 or M2 cross an edited cell are routed again too,
-# rather than held.
+# Cell ECO detailed route in a cut-down copy of the block
 
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABALONE_ECO_IN)
@@ -51,6 +34,8 @@ proc shape_box {shape} {
 }
 
 # nets crossing the edited cells
+# With ABALONE_ECO_RELEASE set to 1, the nets whose wires on M1 or M2 cross an
+# edited cell are routed again too, rather than held.
 if {[info exists ::env(ABALONE_ECO_RELEASE)] && $::env(ABALONE_ECO_RELEASE)} {
     set edited {}
     foreach edit [eco_read_edits $::env(RESULTS_DIR)/$::env(ABALONE_ECO_EDITS)] {
@@ -118,9 +103,12 @@ puts [format "eco_cells_route: %d nets to route in a window of %.1f x %.1f um at
     [expr {[lindex $window 0] / double($dbu)}] [expr {[lindex $window 1] / double($dbu)}]]
 
 # the cut-down block
-# Nets with wires in the window are held as special nets with the same
-# shapes; every other signal net and every cell outside the window goes.
-# Nothing of this copy is kept, so don't-touch marks are cleared first.
+# The detailed router cannot work on part of a block. With two nets open on
+# run 14's database, its first pass went over the whole die and held 28 GB a
+# tenth of the way through. So nets with wires in the window are held as
+# special nets with the same shapes, which the router takes as obstacles, and
+# every other signal net and every cell outside the window goes. Nothing of
+# this copy is kept, so don't-touch marks are cleared first.
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
@@ -182,6 +170,8 @@ foreach inst [$block getInsts] {
         incr cells
     }
 }
+
+# blockages that keep the new routes in the window
 lassign $window x1 y1 x2 y2
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
@@ -209,4 +199,5 @@ set violations [regexp -all {violation type:} [read $handle]]
 close $handle
 puts "eco_cells_route: the router leaves $violations violations"
 
+# Only the routed nets leave this session, as DEF for eco_cells_splice.tcl.
 write_def $::env(RESULTS_DIR)/$::env(ABALONE_ECO_DEF)

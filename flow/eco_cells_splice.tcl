@@ -1,11 +1,4 @@
-# Cell ECO, the routes that eco_cells_route.tcl made, written into the
-# database as routed
-#
-# The routed nets come as DEF from the cut-down copy of the block. Each one
-# must join the same pins here; its wires, if any, are replaced path by path.
-# The session extracts nothing and writes the database that goes on.
-#
-# ABALONE_ECO_IN, ABALONE_ECO_OUT and ABALONE_ECO_DEF under the results folder.
+# Cell ECO routes spliced into the database as routed
 
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABALONE_ECO_IN)
@@ -96,6 +89,8 @@ proc read_routes {file} {
     return $routes
 }
 
+# Each routed net must join the same pins here, and its wires, if any, are
+# replaced path by path.
 set routes [read_routes $::env(RESULTS_DIR)/$::env(ABALONE_ECO_DEF)]
 set encoder [odb::dbWireEncoder]
 set segments 0

@@ -1,8 +1,8 @@
-# Procedures for the ECO scripts. Extraction: OpenRCX with the kit's rules
-# and the via resistances per cut layer, in ohms, that sign-off's extraction
-# sets, so that the repair sees the wires that sign-off times. Every loaded
-# corner reads the one extraction.
+# ECO procs
 
+# OpenRCX with the kit's rules and sign-off's via resistances per cut layer
+# (ohms), so that the repair sees the wires that sign-off times. Every loaded
+# corner reads the one extraction.
 proc eco_extract {spef} {
     set cut_ohms {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
     dict for {layer ohms} $cut_ohms {

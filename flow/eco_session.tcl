@@ -1,6 +1,6 @@
-# Cell ECO session: one corner's views, the database, one mode's SDC and the
-# extraction procs, for the deciding and the checking sessions
+# Set-up shared by the cell ECO's deciding and checking sessions
 
+# ABALONE_ECO_CORNER is slow or fast, ABALONE_ECO_MODE func or shift
 set ::env(CORNERS) $::env(ABALONE_ECO_CORNER)
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

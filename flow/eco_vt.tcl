@@ -1,20 +1,7 @@
-# Metal-free ECO: the cells on failing setup paths take their SLVT twin
-#
-# An ASAP7 cell's LVT, RVT and SLVT versions share footprint and pins, so the
-# swap leaves every wire as routed and needs only a new GDS. The session loads
-# the slow corner alone, since with both loaded a generated clock's latency
-# mixes them. eco_vt_guard.tcl then takes back the swaps on paths that miss
-# hold at the fast corner, in each mode.
-#
-# In and out: ABALONE_ECO_IN under the results folder, and the list of swaps
-# and the extraction named after ABALONE_ECO_OUT. This session writes no
-# database: OpenRCX reorders every routed wire into paths when it extracts,
-# and the router's patch rectangles (the M2 end caps at stacked V1 and V2,
-# among others) do not survive that. Run 8's database, written after the
-# extraction, lost them all, and sign-off's DRC found 29,968 V1 end caps short
-# and 2,454 M2 and M3 corner spacings in 84 windows. eco_vt_apply.tcl makes
-# the swaps on the database as routed.
+# SLVT swaps on failing setup paths, decided on an extraction
 
+# The slow corner is loaded alone, since with both loaded a generated clock's
+# latency mixes them.
 set ::env(CORNERS) slow
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -36,7 +23,12 @@ set db [ord::get_db]
 set margin 10.0
 
 # Each swap is listed with the cell's old master, for the hold guard, and a
-# clock buffer's with its new master as well.
+# clock buffer's with its new master as well. This session writes no database,
+# because OpenRCX reorders every routed wire into paths when it extracts and
+# the router's patch rectangles (the M2 end caps at stacked V1 and V2, among
+# others) do not survive that. A database written after the extraction lost
+# them all in run 8, which gave 29,968 short V1 end caps in sign-off's DRC.
+# eco_vt_apply.tcl makes the swaps on the database as routed.
 set swap_list [open $::env(RESULTS_DIR)/[file rootname $::env(ABALONE_ECO_OUT)].swaps w]
 set swapped 0
 for {set round 1} {$round <= 10} {incr round} {
@@ -69,19 +61,16 @@ for {set round 1} {$round <= 10} {incr round} {
     if {!$round_swaps} break
 }
 
-# Useful skew without metal: the capture clock of an endpoint still under the
-# margin comes later when a buffer of the tree above its register takes a
-# slower threshold voltage (SLVT to LVT, then RVT), which keeps footprint, pins
-# and wires. On run 12a's database the BUFx12 leaf buffer of directions[8]'s
-# captures gave 4.5 ps as LVT and 12.7 ps as RVT. Every register below the
-# buffer, behind clock gates too, launches that much later as well, so a swap
-# stays only if the worst setup slack over those registers, into them and out
-# of them, rises, and if their hold at this corner keeps hold_margin. The leaf
-# buffers of the failing endpoints go first; the buffers one level above them
-# are tried for the endpoints still under the margin after that. A buffer
-# with a macro, a crossing pad or any other cell below it is left alone.
-# eco_vt_guard.tcl takes back a swap whose registers miss hold at the fast
-# corner.
+# later capture clocks
+# Where no cell is left to swap, a buffer of the tree above the capturing
+# register takes a slower threshold voltage (SLVT to LVT, then RVT), which keeps
+# footprint, pins and wires. A BUFx12 leaf buffer gave 4.5 ps as LVT and 12.7 ps
+# as RVT (run 12a). Every register below the buffer, behind clock gates too,
+# launches that much later as well, so a swap stays only if the worst setup
+# slack over those registers, into them and out of them, rises, and if their
+# hold at this corner keeps hold_margin. The leaf buffers go first, then the
+# buffers one level above them for the endpoints still under the margin. A
+# buffer with a macro, a crossing pad or any other cell below it is left alone.
 set hold_margin 5.0
 
 proc ps {path} {
@@ -169,7 +158,7 @@ proc pin_driver {inst pin} {
 # The buffers for the endpoints under the margin now: each register's leaf, or
 # at level 2 the leaf's driver. All are found before the first swap, since a
 # swap in the tree leaves the timer's path objects stale (an assertion in its
-# edge tables, seen on run 12a's database).
+# edge tables).
 proc skew_candidates {margin level} {
     set buffers {}
     foreach end [find_timing_paths -path_delay max -slack_max $margin \

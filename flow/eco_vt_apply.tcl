@@ -1,19 +1,10 @@
-# Makes the SLVT swaps that eco_vt.tcl listed, on the database as routed
-#
-# eco_vt.tcl decides the swaps in a session that has extracted the wires,
-# which reorders them and drops the router's patches, so it writes only the
-# list. This session reads the routed database, which it has not extracted,
-# swaps each listed cell to the SLVT twin of its old master, or a clock buffer
-# to the slower twin that its line names, ties the supplies and writes the
-# result. The swap changes no wire.
-#
-# ABALONE_ECO_IN and ABALONE_ECO_OUT: the databases; ABALONE_ECO_SWAPS: the
-# list (instance and old master on each line), all under the results folder.
+# SLVT swaps on the database as routed, which is never extracted here
 
 source $::env(ABALONE_FLOW)/eco_extract.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABALONE_ECO_IN)
 set block [ord::get_db_block]
 
+# swap list, an instance and its old master on each line
 set handle [open $::env(RESULTS_DIR)/$::env(ABALONE_ECO_SWAPS)]
 set lines [split [read $handle] "\n"]
 close $handle

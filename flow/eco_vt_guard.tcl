@@ -1,14 +1,4 @@
-# Hold guard after the SLVT swaps: one mode at the fast corner
-#
-# A swapped cell that lies on a path under 2 ps of hold slack takes its old
-# master back, and so does a clock buffer made slower anywhere in the tree
-# above the path's capturing register. The swaps change no wire, so the session
-# reads the extraction that eco_vt.tcl wrote.
-#
-# ABALONE_GUARD_MODE: func or shift. ABALONE_ECO_IN and ABALONE_ECO_OUT: the
-# database; ABALONE_ECO_SPEF and ABALONE_ECO_SWAPS: the extraction and the
-# list of swaps, both under the results folder. The list is written back
-# without the swaps taken back.
+# Hold guard after the SLVT swaps, one mode at the fast corner
 
 set ::env(CORNERS) fast
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -23,9 +13,11 @@ switch $mode {
     shift   { source $::env(ABALONE_SHIFT_SDC) }
     default { error "eco_vt_guard: ABALONE_GUARD_MODE is $mode; func or shift" }
 }
+# The swaps change no wire, so eco_vt.tcl's extraction still holds.
 read_spef -corner fast $::env(RESULTS_DIR)/$::env(ABALONE_ECO_SPEF)
 
-# ABALONE_GUARD_MARGIN may raise it, to see swaps taken back in a test.
+# Hold margin (ps). ABALONE_GUARD_MARGIN may raise it, to see swaps taken back
+# in a test.
 set margin [expr {[info exists ::env(ABALONE_GUARD_MARGIN)] ? $::env(ABALONE_GUARD_MARGIN) : 2.0}]
 set block [ord::get_db_block]
 set swaps_file $::env(RESULTS_DIR)/$::env(ABALONE_ECO_SWAPS)
@@ -74,9 +66,10 @@ set reverted 0
 for {set round 1} {$round <= 5} {incr round} {
     set ends [find_timing_paths -path_delay min -slack_max $margin \
         -group_path_count 20000 -endpoint_path_count 4]
-    # The cells on each path, and the tree above its capturing register, which
-    # a slower master would have made later. The swaps back wait until every
-    # path is read, since a swap leaves the timer's path objects stale.
+    # A swapped cell on a path under the margin takes its old master back, and
+    # so does a clock buffer made slower anywhere in the tree above the path's
+    # capturing register. The swaps back wait until every path is read, since a
+    # swap leaves the timer's path objects stale.
     set back {}
     foreach end $ends {
         set insts {}
@@ -113,6 +106,7 @@ puts "eco_vt_guard: $mode: $reverted swaps taken back, [dict size $swaps] kept"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# the swap list without the swaps taken back
 set handle [open $swaps_file w]
 dict for {name master} $swaps {
     if {[dict exists $targets $name]} {

@@ -1,8 +1,4 @@
-# Implementation stages on ORFS: make synth, floorplan, place, cts, route, final
-#
-# Each stage restarts from the database that the stage before it saved, and runs
-# again only when the content of its inputs changes. A stage's stamp holds the
-# hash of its inputs, which include the stamp of the stage before it.
+# Implementation stages on ORFS
 
 FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
@@ -67,6 +63,9 @@ FLOW_SETTINGS = LANES=$(LANES) THREADS=$(FLOW_THREADS) DONT_USE=$(FLOW_DONT_USE)
     $(shell yosys -V 2>/dev/null) $(shell openroad -version 2>/dev/null)
 
 # $(call run_stage,NAME,COMMANDS PRINTING THE INPUTS,OUTPUT,COMMANDS)
+# A stage restarts from the database that the stage before it saved, and runs
+# again only when the content of its inputs changes. Its stamp holds the hash
+# of its inputs, which include the stamp of the stage before it.
 define run_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$( { $(2); echo '$(FLOW_SETTINGS)'; } | sha256sum | cut -d' ' -f1 ); \
@@ -149,10 +148,10 @@ route: grt
 	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(ROUTE_COMMANDS))
 
 # The detailed router runs at more threads than the other stages. Its memory
-# follows the routing done, not the thread count: the first pass on run 7's
-# global route peaked at 37.9 GB in 25 minutes at 8 threads and 39.3 GB in 15
-# at 14, with the same 44,192 violations. The later passes reached 41.9 GB at
-# 8, so nothing else of size may run beside it.
+# follows the routing done, not the thread count, so nothing else of size may
+# run beside it. On run 7's global route its first pass peaked at 37.9 GB in 25
+# minutes at 8 threads and at 39.3 GB in 15 at 14, with the same 44,192
+# violations, and the later passes reached 41.9 GB at 8.
 ROUTE_THREADS ?= 12
 ROUTE_COMMANDS = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(ROUTE_THREADS),$(ORFS)) \
     do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -163,27 +162,26 @@ ROUTE_COMMANDS = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(ROUTE_THREADS),$(
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_4_eco.odb,$(ECO_COMMANDS))
 
-# ECO_STEPS: vt and cells, in that order. No session that extracts may write
-# the database that goes on: the extraction reorders the wires and drops the
-# router's patches (eco_vt.tcl says more).
+# ECO_STEPS is vt, cells or both, in that order. No session that extracts may
+# write the database that goes on, because the extraction reorders the wires
+# and drops the router's patches.
 #
-# vt: eco_vt.tcl swaps the cells on failing setup paths to SLVT, and makes
-# clock-tree buffers above the registers that capture the paths left failing
-# slower, decided on an extraction; eco_vt_apply.tcl makes the swaps on the
-# unextracted database, with no wire change; eco_vt_guard.tcl then takes back,
-# in each mode, the swaps on paths short of hold at the fast corner.
+# The vt step decides on an extraction to swap the cells on failing setup paths
+# to SLVT, and to make the clock-tree buffers above the registers that capture
+# the paths left failing slower. The swaps go onto the unextracted database
+# with no wire change, and in each mode the guard takes back those on paths
+# short of hold at the fast corner.
 #
-# cells: eco_cells.tcl, once in each mode at each corner on the same
-# extraction, lists a delay cell ahead of each pin that misses hold at the
-# fast corner and sizes for the paths that miss setup at the slow one;
-# eco_cells_apply.tcl makes the edits on the unextracted database, legalizes
-# only the new and resized cells, fills and routes their nets globally;
-# eco_cells_route.tcl routes those nets in a cut-down copy of the block, with
-# every other wire held, and eco_cells_splice.tcl writes the routes into the
-# database. Where the router leaves violations, the route is made again with
-# the nets that cross an edited cell on M1 or M2 routed too. Then
-# eco_cells_check.tcl extracts the result and, in each mode at each corner,
-# fails on a routing violation or an edited pin that still misses.
+# The cells step decides once in each mode at each corner, on the same
+# extraction, listing a delay cell ahead of each pin that misses hold and wider
+# cells on paths that miss setup. The edits go onto the unextracted database,
+# where only the new and resized cells are legalized, fill goes back around
+# them and their nets are routed globally. Those nets are then routed in a
+# cut-down copy of the block with every other wire held, and the routes are
+# written into the database. Where the router leaves violations, the route is
+# made again with the nets that cross an edited cell on M1 or M2 routed too.
+# The check extracts the result and fails, in any mode or corner, on a routing
+# violation or an edited pin that still misses.
 ECO_STEPS ?= vt cells
 ECO_SPEF = $(if $(filter vt,$(ECO_STEPS)),5_5_eco_vt.spef,5_7_eco_cells_before.spef)
 ECO_PASSES = fast:func fast:shift slow:func slow:shift

@@ -1,24 +1,4 @@
-# Puts back the wire ends that the GDS stream loses.
-#
-# KLayout's DEF reader (0.30.8 here) joins a routed path whose first or last
-# segment is shorter than half the wire's width into one path, and that path
-# then ends where its last point is, without the extension that the point
-# before it carries. The detailed router writes such ends, e.g.
-#   ( 132705 35685 ) VIA23 ( 132810 * ) ( 132813 * 0 )
-# where the wire from 132705 to 132810 ends half a width past 132810, beyond
-# the 3 nm stub. Sign-off's LVS found 20 such M2 ends missing from the GDS of
-# run 8 (22 reader warnings). This script reads the final DEF, finds every run
-# of two or more segments on one layer whose first or last segment is shorter
-# than the layer's width and ends on a point with a smaller extension of its
-# own than the default, draws the rectangle of each of its segments as the DEF
-# defines it (each point extends its segment by its own extension, half the
-# width by default), and adds them to the GDS on the layer's stream number.
-# The rectangles repeat the database's own shapes, so nothing is added that
-# the routed database does not hold.
-#
-# Run: klayout -b -r flow/gds_wire_ends.py -rd def_file=... -rd lef_files="..."
-#      -rd lyt_file=... -rd gds_in=... -rd gds_out=... -rd top=...
-# Exits 1 on anything it cannot read; prints the count of runs and shapes.
+# Wire ends that the GDS stream loses, drawn again from the final DEF
 
 import re
 import sys
@@ -130,6 +110,17 @@ def segment_box(a, b, half, ext_a, ext_b):
     fail("a diagonal segment from %s to %s" % (a, b))
 
 
+# KLayout's DEF reader (0.30.8) joins a routed path whose first or last segment
+# is shorter than half the wire's width into one path, which then ends at its
+# last point without the extension of the point before it. The detailed router
+# writes such ends, for example
+#   ( 132705 35685 ) VIA23 ( 132810 * ) ( 132813 * 0 )
+# where the wire ends half a width past 132810, beyond the 3 nm stub. Sign-off's
+# LVS missed 20 such M2 ends in run 8's GDS. Every run of two or more segments
+# on one layer whose first or last segment is shorter than the layer's width,
+# and ends on a point with less than the default extension, has each segment
+# drawn again as the DEF defines it. The rectangles repeat the database's own
+# shapes, so nothing is added that the routed database does not hold.
 def main(def_file, lef_files, lyt_file, gds_in, gds_out, top):
     widths, vias = lef_rules(lef_files.split())
     if not widths or not vias:

@@ -1,10 +1,9 @@
-# Macro clock buffers, for the tree step (post_cts.tcl) and the routing ECO
-#
-# Each macro hangs on the register leaf nearest its clock pin. On run 5 three
-# bank macros shared one leaf and the coefficient store's leaf driver stood
-# 125 um away: 312 ps of slew at u_bank1's rclk, and 123 ps at the registers on
-# that leaf at TT, against sign-off's clock slew limit of 60. Each macro gets a
-# buffer of its own beside its clock pins, on the same leaf. A macro whose
+# Macro clock buffers
+
+# Each macro gets a buffer of its own beside its clock pins, on the leaf it
+# hangs on. With three bank macros on one leaf and the coefficient store's leaf
+# driver 125 um away, u_bank1's rclk saw 312 ps of slew and that leaf's
+# registers 123 ps at TT (run 5), against sign-off's limit of 60. A macro whose
 # clock net already holds only its own pins is left as it is.
 proc buffer_macro_clocks {label} {
     set block [ord::get_db_block]

@@ -1,5 +1,4 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps over cells and macros, M7 to M9
-# up to the block's supply pins on M8 and M9
+# Power grid
 
 # supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -14,11 +13,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.2
-# M8 and M9 carry no signals (routing stops at M7), so their straps cost no
-# tracks. At 21.6 um (run 9) the drop was 2.90% on VSS and 2.76% on VDD, worst
-# at the east bank macros, whose nearest M9 strap stood 10 um west of them. The
-# sign-off drop analysis, rerun on run 9's final database with the grid rebuilt
-# at 10.8 um, read 1.42% on VSS and 1.57% on VDD.
+# M8 and M9 carry no signals, so their straps cost no tracks. Their pitch is
+# 10.8 um because at 21.6 um the drop was 2.90% on VSS and 2.76% on VDD, worst
+# at the east bank macros 10 um from the nearest M9 strap. At 10.8 um sign-off's
+# drop analysis reads 1.42% and 1.57% (both on run 9's final database).
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,5 +1,4 @@
-# Pins by edge, from the interface's edge column and the plan. The constraints are
-# kept in the database, so the place stage's pin placer holds to them too.
+# Pins by edge
 
 source $::env(ABALONE_FLOW)/plan.tcl
 set plan [plan_geometry]
@@ -17,6 +16,8 @@ proc port_names {patterns} {
     return [lsort -dictionary $names]
 }
 
+# The constraints stay in the database, so the place stage's pin placer holds
+# to them too.
 proc constrain_pins {plan group patterns {ordered 1}} {
     lassign [dict get $plan pins $group] edge from to
     set names [port_names $patterns]

@@ -115,12 +115,12 @@ proc plan_geometry {} {
     set capture_west [expr {$column_x + $halo}]
     set capture_east_col [expr {$capture_west + $capture_w + $channel}]
     set capture_east [expr {$capture_east_col + $capture_w}]
-    # The kit's fakeram_256x64 blocks M4 to its edges, and its lowest pin
-    # (rd_out[0]) stands 48 nm above its bottom. Stacked flush, that pin is
-    # 48 nm from the lower macro's obstruction, which the technology LEF counts
-    # as wide metal, wanting 72 nm on M4 (its spacing table): the detailed
-    # router left exactly those two violations in runs 5 to 7. One M4 pitch
-    # between the pairs leaves 96 nm.
+    # One M4 pitch between the pairs leaves 96 nm at the upper macro's lowest
+    # pin. The kit's fakeram_256x64 blocks M4 to its edges and its rd_out[0]
+    # stands 48 nm above its bottom, so stacked flush that pin is 48 nm from
+    # the lower macro's obstruction, where the technology LEF's spacing table
+    # wants 72 nm beside wide metal. The detailed router left exactly those two
+    # violations in runs 5 to 7.
     set capture_gap 0.048
 
     # banks: two facing pairs on one channel, flush south and east

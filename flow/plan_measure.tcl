@@ -1,4 +1,4 @@
-# Before the floorplan: the synthesized areas that size the core and the regions
+# Synthesized areas that size the core and the regions
 
 source $::env(ABALONE_FLOW)/plan.tcl
 plan_measure

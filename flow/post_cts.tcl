@@ -1,4 +1,4 @@
-# After the clock tree: taps, tree balance, port budgets and repair
+# Taps, tree balance and repair after the clock tree
 
 # Hook scripts run inside a procedure, so what our procedures share is global.
 set ::pad_cell BUFx4_ASAP7_75t_L
@@ -83,10 +83,10 @@ foreach entry $::abalone_detached {
 
 # Registers left on a trunk
 # The tree builder can leave a register on a net that drives the next level's
-# buffers. Run 9 had one, u_corr/g_lane[0].u_sched/addr[4], on a level-4 net of
-# the clk_half register tree 50 um from its driver: 78 ps of clock slew at TT,
-# against 60. Such a register goes to the leaf of its own tree whose driver
-# stands nearest it.
+# buffers, so such a register goes to the leaf of its own tree whose driver
+# stands nearest it. u_corr/g_lane[0].u_sched/addr[4] on a level-4 net of the
+# clk_half register tree, 50 um from its driver, saw 78 ps of clock slew at TT
+# against 60 (run 9).
 proc stray_sinks {block max_um} {
     set dbu [$block getDbUnitsPerMicron]
     set moved 0
@@ -139,8 +139,8 @@ proc stray_sinks {block max_um} {
 puts "post_cts: [stray_sinks $block 15.0] registers moved from trunk nets to leaves"
 
 # Each macro's clock pins get a buffer of their own beside them, on the leaf
-# just chosen (macro_clocks.tcl). Run 6 had none: 400 ps of slew at u_bank1's
-# rclk after the tree.
+# just chosen. Without one u_bank1's rclk saw 400 ps of slew after the tree
+# (run 6).
 source $::env(ABALONE_FLOW)/macro_clocks.tcl
 # The reconnections above bypass the estimator, and insert_buffer stops with
 # EST-0104 until the parasitics are estimated again.
@@ -281,13 +281,13 @@ foreach divided {half qtr} {
     }
 }
 
-# The shadow table's registers (clk_qtr) launch into the active table (clk_core)
-# through one gate. With the two trees aligned, hold repair gave each of those
-# 1,898 paths a buffer, and in run 15 they filled the region tables to 96% of
-# their cell area, where global routing could not clear its overflow. So before
-# repair each clk_qtr register that launches into clk_core is padded to stand
-# about 30 ps after its latest partner, inside the 40 ps aim of the pairs, which
-# covers that hold.
+# shadow table lead
+# Before repair each clk_qtr register that launches into clk_core is padded to
+# stand about 30 ps after its latest partner, inside the 40 ps aim of the
+# pairs, which covers the hold of the shadow table's one-gate paths into the
+# active table. Hold repair would otherwise give each of those 1,898 paths a
+# buffer, which filled the region tables to 96% of their cell area and left a
+# global-route overflow (run 15).
 source $::env(ABALONE_FLOW)/crossing_common.tcl
 set lead 30.0
 set core [arrivals clk_core]

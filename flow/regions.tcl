@@ -22,9 +22,9 @@ proc make_region {name type boxes insts} {
 }
 
 # real-time column, around the region tables
-# At 130,000 cells global placement did not converge with these two (overflow
-# held at 0.83 in the real-time region after 10,000 iterations), so they come
-# only with FLOW_REGIONS = 1.
+# These two come only with FLOW_REGIONS = 1, since at 130,000 cells global
+# placement did not converge with them (overflow held at 0.83 in the real-time
+# region after 10,000 iterations, run 2a).
 lassign [dict get $plan column] x0 y0 column_x band_y
 lassign [dict get $plan table] - table_y0 - table_y1
 if {$::env(FLOW_REGIONS)} {

@@ -1,4 +1,4 @@
-# Before detailed placement: the regions have guided global placement, and go now
+# Regions released before detailed placement
 
 # The detailed placer with these fences ran over 30 minutes without finishing on
 # the full design, against 45 s without them, so the members stay where global

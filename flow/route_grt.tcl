@@ -1,18 +1,18 @@
-# Before global routing: layers, the clock trunk rule and margins for the repair
-#
-# Routing layers
-# In run 14's global route, M2 and M3 carried 76% of the wire while M5 to M7
-# stayed under 10% used, and two thirds of the detailed router's first-pass
-# violations were on M2, most of them end-of-line keep-outs. Heavier
-# adjustments on M2 and M3 move the longer segments up to M4 and M5, which have
-# about half the resistance. The placer worked with the floorplan's flat 0.25
-# and never sees these values. On run 15's placement, 0.7 and 0.6 left overflow
-# that 60 extra iterations did not remove, so M2 and M3 take one step less.
+# Global-route settings
+
+# routing layers
+# Heavier adjustments on M2 and M3 move the longer segments up to M4 and M5,
+# which have about half the resistance. With the floorplan's flat 0.25, M2 and
+# M3 carried 76% of the wire while M5 to M7 stayed under 10% used, and two
+# thirds of the detailed router's first-pass violations were on M2, most of
+# them end-of-line keep-outs (run 14). The placer works with the 0.25 and
+# never sees these values. 0.7 and 0.6 left an overflow that extra iterations
+# did not remove (run 15), so M2 and M3 take one step less.
 set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.15
 
-# Clock layers and the trunk rule
+# clock layers and the trunk rule
 # The global router holds only the clock nets without a register clock pin (the
 # trunks) to the clock range, and leaf nets follow the signal range. Trunks get
 # double width and spacing on M4 to M7 in place of the tree's own rule (double
@@ -55,25 +55,24 @@ if {$trunks == 0} {
     error "route_grt: no clock trunk net found"
 }
 
-# Repair margins
-# Run 5 repaired at global route to a worst setup slack of -12.4 ps at SS, and
-# sign-off found -29.9 ps on the routed, extracted database: the global-route
-# estimate was 17.5 ps optimistic. Slew read up to 22% over the 320 ps limit
-# after routing on nets that global-route repair had passed. This repair aims
-# above those gaps; what is left goes to the ECO on the routed database.
+# repair margins
+# The repair aims above the gap between global route and sign-off, and what is
+# left goes to the ECO on the routed database. Setup repaired to -12.4 ps at SS
+# read -29.9 ps in sign-off, 17.5 ps worse, and slew read up to 22% over the
+# 320 ps limit after routing on nets that this repair had passed (run 5).
 set ::env(SETUP_SLACK_MARGIN) 20
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 10
 puts "route_grt: global-route repair margins setup $::env(SETUP_SLACK_MARGIN) ps, slew $::env(SLEW_MARGIN)%, capacitance $::env(CAP_MARGIN)%"
 
-# The pads stage holds the buffers on the ports with dont_touch, so that the
-# repair here cannot remove them. repair_design stops with RSZ-3006 when it
-# wants to buffer the net into such a buffer (run 9: port_net_0, the long wire
-# from the end of scan chain 0 to the buffer on scan_out[0]). So the port
-# buffers are released for repair_design, and held again before repair_timing,
-# which may then remove other buffers. Run 9 kept buffer removal off instead,
-# and its setup missed by 17 ps on a path through six buffers that run 8's
-# repair, with removal on, had taken out.
+# port buffers and buffer removal
+# The port buffers are released for repair_design and held again before
+# repair_timing, which may then remove other buffers. The pads stage holds them
+# with dont_touch, and repair_design stops with RSZ-3006 when it wants to
+# buffer a net into one, such as port_net_0 from the end of scan chain 0 to
+# scan_out[0]'s buffer (run 9). Buffer removal stays on, since setup missed by
+# 17 ps without it on a path through six buffers that removal takes out (runs 8
+# and 9).
 set ::env(SKIP_BUFFER_REMOVAL) 0
 set ::abalone_port_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {

@@ -1,11 +1,4 @@
 # Scan chains stitched again once the tree is built
-#
-# The chains were stitched by location after global placement, before any clock
-# tree, so a link could join two branches whose clocks part by tens of ps. Run 14's
-# last hold miss was such a link, between two gated branches of clk_core. Each
-# chain keeps its flops and its ports, and is now ordered by clock gate, then by
-# leaf, then by location within the leaf, so that nearly every link joins two
-# flops on one leaf net.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -87,6 +80,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set in_net [$first_si getNet]
 
     # new order: by gate, then by leaf, then along the leaf
+    # A chain stitched by location before the tree can join two branches whose
+    # clocks part by tens of ps, which is where run 14's last hold miss lay.
+    # Ordered this way, nearly every link joins two flops on one leaf net. Each
+    # chain keeps its flops and its ports.
     set keyed {}
     foreach inst $members {
         set leaf [[$inst findITerm CLK] getNet]

@@ -36,7 +36,7 @@ proc output_net {block inst} {
     return $net
 }
 
-# The port buffers stay: a chain starts behind scan_in's buffer and ends ahead of
+# The port buffers stay, so a chain starts behind scan_in's buffer and ends ahead of
 # scan_out's, in place of the tie cell that held the port low.
 proc port_side_net {bterm} {
     set net [$bterm getNet]

@@ -1,9 +1,8 @@
-# Hold repair in shift mode, on the database after the functional repair. It runs
-# twice: after the tree (4_1_cts to 4_2_shift_hold) and after the crossing pads
-# (4_3_crossing_pads to 4_4_shift_hold), since the pads move the mean clk_core
-# arrival that the shift SDC's port budgets follow. Run 5 had only the first
-# pass and missed rx_out hold in shift by 16.5 ps at SS.
+# Hold repair in shift mode, after the functional repair
 
+# This pass runs after the tree and again after the crossing pads, which move
+# the mean clk_core arrival that the shift SDC's port budgets follow. With the
+# first pass alone rx_out missed hold in shift by 16.5 ps at SS (run 5).
 set hold_in  [expr {[info exists ::env(ABALONE_HOLD_IN)]  ? $::env(ABALONE_HOLD_IN)  : "4_1_cts.odb"}]
 set hold_out [expr {[info exists ::env(ABALONE_HOLD_OUT)] ? $::env(ABALONE_HOLD_OUT) : "4_2_shift_hold.odb"}]
 
@@ -24,11 +23,12 @@ report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_worst_slack -min -digits 1
 
-# Port buffers
+# port buffers
 # Every switching port meets a buffer first. Timing repair can remove a port
-# buffer (run 5 lost scan_in[2]'s), so the last pass before routing puts one back
-# on each bare port and keeps every port buffer from later repair. The clock ports end on their test muxes and
-# keep no buffer, which would only add insertion.
+# buffer, as scan_in[2]'s was in run 5, so the last pass before routing puts
+# one back on each bare port and keeps every port buffer from later repair.
+# The clock ports end on their test muxes and keep no buffer, which would only
+# add insertion.
 if {[info exists ::env(ABALONE_PORT_BUFFERS)]} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]

@@ -1,12 +1,4 @@
 # Shift-mode hold at the output ports once more, with one corner loaded
-#
-# The shift SDC's port budgets count from a register near scan_clk's mean
-# arrival. Run 6, repaired with both corners loaded, missed hold at 42 rx_out
-# ports by 4.0 ps at SS in sign-off, where that reference register's clock
-# arrived at 536 ps on the routed database. The estimate of this stage places
-# its reference near 503 ps (run 7, rx_out[49] at +35.1 ps), since routing
-# lengthens the trees. This pass loads only ABALONE_HOLD_CORNER and asks the
-# output ports for 40 ps of hold more than the SDC does.
 
 set ::env(CORNERS) $::env(ABALONE_HOLD_CORNER)
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -17,6 +9,11 @@ set_wire_rc -clock -layer M5
 
 set ::clock_tree_built 1
 source $::env(ABALONE_SHIFT_SDC)
+# The output ports ask for 40 ps of hold more than the SDC does. The shift
+# SDC's port budgets count from a register near scan_clk's mean arrival, which
+# this stage's estimate places near 503 ps and the routed database at 536 ps,
+# since routing lengthens the trees. Repaired with both corners loaded, 42
+# rx_out ports missed hold by 4.0 ps at SS in sign-off (run 6).
 set output_ports [concat [get_ports {scan_out[*]}] $functional_outputs]
 set_output_delay {*}$scan_outside -min -40 $output_ports
 

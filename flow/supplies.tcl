@@ -1,10 +1,8 @@
 # Supply hookup for the stages that add cells after the power grid
-#
-# The grid's rules, given again: in run 6 a bare global_connect in a session
-# read from a database tied none of the 144 cells that the clock-tree stages
-# added (288 supply pins on no net, sign-off's grid check). global_connect also
-# skips don't-touch cells (ODB-0383), such as the tree roots and pads that the
-# clock-tree stage measured, so they are released for the hookup and held again.
+
+# global_connect skips don't-touch cells (ODB-0383), such as the tree roots and
+# pads that the clock-tree stage measured, so they are released for the hookup
+# and held again.
 set supply_held {}
 foreach supply_inst [[ord::get_db_block] getInsts] {
     if {[$supply_inst isDoNotTouch]} {
@@ -12,6 +10,9 @@ foreach supply_inst [[ord::get_db_block] getInsts] {
         $supply_inst setDoNotTouch 0
     }
 }
+# The grid's rules are given again, since a bare global_connect in a session
+# read from a database tied none of the 144 cells that the clock-tree stages
+# added (run 6).
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect

@@ -1,7 +1,4 @@
-# Holds a placed ABALONE-DPD database and the flow's settings to the floorplan and
-# scan targets. Run in openroad with the flow's variables set; CHECK_ODB names the
-# database, and its SDC lies beside it. CHECK_STAGE is global for a database from
-# global placement, placed (the default) after detailed placement. Exits 1 on any miss.
+# Floorplan and scan targets on a placed database
 
 set failures 0
 set checked 0
@@ -103,7 +100,7 @@ proc check_die {plan} {
     result "starting utilization" [near $start 0.53 0.01] [format "%.1f%% of the core from the synthesized area" [expr {100 * $start}]]
 }
 
-# Cell area and free area inside a box; macros and their halos are not free.
+# Cell area and free area inside a box, where macros and their halos are not free
 proc box_use {box macros halo} {
     set free [overlap $box $box]
     foreach macro $macros {
@@ -314,7 +311,7 @@ proc macro_shapes {inst kind} {
 # Every signal pin of a macro keeps the wide-metal spacing of its layer from the
 # obstructions of the macros beside it. The technology LEF's spacing tables
 # for M4 and M5 want 72 nm beside metal wider than 24 nm (M6: wider than 32),
-# and a macro's obstruction is such metal; the detailed router cannot mend a
+# and a macro's obstruction is such metal. The detailed router cannot mend a
 # pin that is too close. A pin on another layer is not measured and fails.
 # The macros are the plan's, which the macro count holds to the database's.
 proc check_macro_spacing {macros} {
@@ -581,6 +578,9 @@ if {[catch {
     source $::env(ABALONE_FLOW)/plan.tcl
     source $::env(SCRIPTS_DIR)/util.tcl
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    # CHECK_STAGE is global for a database from global placement, or placed
+    # (the default) after detailed placement. CHECK_ODB names the database,
+    # and its SDC lies beside it.
     set check_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
     if {$check_stage ni {global placed}} {
         error "CHECK_STAGE is '$check_stage', not global or placed"

@@ -1,6 +1,7 @@
-# Writes the clock trees for the clock picture: one line per buffer or gate (tree,
-# x0, y0, x1, y1 in um) and one per driver-to-load connection (flight line).
-# Run as: openroad -exit scripts/clock_boxes.tcl with ODB and OUT in the environment
+# Clock trees listed for the clock picture
+
+# ODB names the database and OUT the list, with one line per buffer or gate
+# (tree, x0, y0, x1, y1 in um) and one per driver-to-load flight line.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,6 +1,4 @@
-# Clock picture: each tree's buffers and gates, with a line from every driver to each
-# of its loads, from scripts/clock_boxes.tcl's list.
-# Run as: klayout -zz -r scripts/clock_picture.py -rd boxes=FILE -rd png=PNG
+# Clock picture from scripts/clock_boxes.tcl's list
 import os
 import pya
 
@@ -12,6 +10,7 @@ top = layout.create_cell("clock_trees")
 layers = {}
 for number, name in enumerate(list(colours) + ["die"]):
     layers[name] = layout.layer(number + 1, 0, name)
+# boxes and png come in as klayout -rd variables
 with open(boxes) as listing:
     for line in listing:
         kind, tree, x0, y0, x1, y1 = line.split()

@@ -1,6 +1,8 @@
-# Worst and total negative slack for each clock at each corner, setup and hold, on a placed database.
-# Run inside the flow's environment: ODB and SDC name the database and its constraints, SCENE
-# the corner and CHECK max (setup) or min (hold). One corner and check a session, since OpenROAD crashed after about a dozen such queries.
+# Worst and total negative slack for each clock on a placed database
+
+# ODB and SDC name the database and its constraints, SCENE the corner and CHECK
+# max (setup) or min (hold). A session takes one corner and check, since
+# OpenROAD crashed after about a dozen such queries in one.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ODB)] [file tail $::env(SDC)]
 estimate_parasitics -placement

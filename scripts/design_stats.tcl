@@ -18,7 +18,7 @@ proc box_of {block rect} {
         [expr {[$rect xMax] / $dbu}] [expr {[$rect yMax] / $dbu}]]
 }
 
-# Free area of boxes: macros and their halos are not free
+# Free area of boxes, where macros and their halos are not free
 proc free_area {boxes macros halo} {
     set free 0.0
     foreach box $boxes {

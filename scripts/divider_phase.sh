@@ -1,5 +1,5 @@
 #!/bin/bash
-# Divided clock phase against clk_core on the RTL or the gate-level netlist; exits non-zero on a fault
+# Divided clock phases against clk_core, on the RTL or the gate-level netlist
 set -uo pipefail
 cd "$(dirname "$0")/.." || exit 1
 

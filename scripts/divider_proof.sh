@@ -1,5 +1,5 @@
 #!/bin/bash
-# Proof that the divider's remainder_re[48] never matters in the solver; exits non-zero unless it holds
+# Proof that the divider's remainder_re[48] never matters in the solver
 set -u -o pipefail
 cd "$(dirname "$0")/.." || exit 2
 started=$(date +%s)

@@ -1,4 +1,4 @@
-# Box helpers shared by the floorplan check and the design statistics; boxes are {x0 y0 x1 y1}
+# Box helpers for the floorplan check and the design statistics, boxes as {x0 y0 x1 y1}
 
 proc overlap {a b} {
     lassign $a ax0 ay0 ax1 ay1

@@ -1,5 +1,7 @@
-# Writes one line per placed instance (unit, x0, y0, x1, y1 in um) for the layout picture.
-# Run as: openroad -exit scripts/layout_boxes.tcl with ODB and OUT in the environment
+# Placed instances listed for the layout picture
+
+# ODB names the database and OUT the list, with one line per placed instance
+# (unit, x0, y0, x1, y1 in um).
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

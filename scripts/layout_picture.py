@@ -1,5 +1,4 @@
-# Layout picture: placed instances coloured by unit, from scripts/layout_boxes.tcl's list.
-# Run as: klayout -zz -r scripts/layout_picture.py -rd boxes=FILE -rd png=PNG
+# Layout picture from scripts/layout_boxes.tcl's list, coloured by unit
 import pya
 
 colours = {
@@ -14,6 +13,7 @@ layout.dbu = 0.001
 top = layout.create_cell("abalone_dpd")
 layers = {}
 die = None
+# boxes and png come in as klayout -rd variables
 with open(boxes) as listing:
     for line in listing:
         unit, x0, y0, x1, y1 = line.split()

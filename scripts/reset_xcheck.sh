@@ -1,5 +1,5 @@
 #!/bin/sh
-# Four-state reset check in Icarus; exits non-zero unless the run ends with XCHECK PASS
+# Four-state reset check in Icarus
 set -u
 cd "$(dirname "$0")/.." || exit 1
 out=build/tb/xcheck

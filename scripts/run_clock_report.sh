@@ -1,7 +1,8 @@
 #!/bin/sh
 # clock_report.tcl at each corner and mode, one openroad session each
-# Usage: ODB=path/to/4_cts.odb [SPEF=...] scripts/run_clock_report.sh ["SS FF"] ["func shift"]
 
+# ODB names the database and SPEF, if set, its extraction. The corners and
+# modes may be given as the first and second arguments.
 cd "$(dirname "$0")/.." || exit 2
 mkdir -p build/reports
 status=0

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Scan flush through every chain of the gate-level netlist; exits non-zero on a fault
+# Scan flush through every chain of the gate-level netlist
 set -uo pipefail
 cd "$(dirname "$0")/.." || exit 1
 

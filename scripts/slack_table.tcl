@@ -15,7 +15,7 @@ set directions {
 }
 
 # one session for each corner and check
-# Each session runs nine path queries: OpenROAD crashed after about a dozen in one.
+# Each session runs nine path queries, since OpenROAD crashed after about a dozen in one.
 if {[info exists ::env(SLACK_PART)]} {
     lassign $::env(SLACK_PART) part_corner check
     set part [file join $reports slack_table_${part_corner}_$check.tsv]
