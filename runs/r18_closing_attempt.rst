@@ -1,5 +1,5 @@
-Run 18: the closing build, stopped in detailed routing
-=======================================================
+Runs 18 and 19: the closing build, stopped in detailed routing
+===============================================================
 
 Run 18 is ``make signoff SIGNOFF_RUN_ARGS=--record`` from a clean clone of
 commit 83a8f99 with an empty ``build/``, at the pinned 8 flow threads and 12
@@ -64,8 +64,23 @@ these by rerouting, so the run was stopped. The other 106 violations were
 spacing, end-of-line and cut rules, as in run 14's later passes.
 
 Commit 284b9f6 keeps the trunk rule's width single and doubles only its
-spacing on M4 to M7, as the tree builder's own rule does. Run 19 builds
-global and detailed routing again from run 18's tree with it.
+spacing on M4 to M7, as the tree builder's own rule does.
 
 Not run: the ECO, the final stage, ``signoff run`` and our own scripts, so
 run 18 has no sign-off figure.
+
+Run 19: single-width trunks
+---------------------------
+
+Run 19 takes run 18's tree stage, in the same build folder, through global
+and detailed routing with 284b9f6's trunk rule. The rule went on 319 trunk
+nets. Global route cleared its overflow in 4 extra iterations, with the same
+demand on every layer as run 18. Its repair ended at +19.9 ps setup against
+the 20 ps margin, with 146 hold buffers (run 18: +20.0 ps and 45).
+
+The detailed router's first pass took 29.1 minutes and left 32,760
+violations, against run 18's 39,851 and run 14's 35,387, at a peak of
+39.5 GB (run 18: 39.6). The run was stopped in the second pass, 44 minutes
+in, so that CI could be run on the machine alone before the end of the
+session. Whether the later passes clear the trunks is not known yet. The
+next closing build, from a clean clone, decides it.

@@ -33,7 +33,7 @@ run   stage      commit       WNS       TNS        hold WNS  overflow   DRC     
 16    global rt. bf04e08      -12.3     \-         repaired  0          \-        \-           r15_clock_rework
 17    global rt. ace3b23      +20.0     \-         repaired  0          stopped   \-           r15_clock_rework
 18    det. route 83a8f99      +20.0     \-         repaired  0          stopped   \-           r18_closing_attempt
-19    det. route 284b9f6      \-        \-         \-        \-         \-        \-           r18_closing_attempt
+19    det. route 284b9f6      +19.9     \-         repaired  0          stopped   \-           r18_closing_attempt
 ===== ========== ============ ========= ========== ========= ========== ========= ============ ======================
 
 Run 1a is LANES 1 and run 1b LANES 2, on the RTL of the working tree after
@@ -137,5 +137,6 @@ detailed route was stopped in its seventh pass with about 1,100 violations
 left, most of them Rect Only on the clock trunks' double-width wires.
 
 Run 19 takes run 18's tree stage through global and detailed routing with
-the trunk rule of 284b9f6 (single width, double spacing). Its row is filled
-in when it has figures.
+the trunk rule of 284b9f6 (single width, double spacing). Its slack and
+overflow are its global route's. Its detailed route left 32,760 violations
+after the first pass and was stopped in the second.
