@@ -71,8 +71,10 @@ the closing build from a clean clone of 83a8f99, reproduced run 17 to global
 route, and its detailed route was stopped with about 1,100 violations left,
 1,096 of them Rect Only on the clock trunks' double-width wires, which M4 and
 M5 do not allow (the record of run 18). Since 284b9f6 the trunk rule doubles
-only the spacing, and run 19 routes run 18's tree with it. None of these
-builds has been signed off. The whole state, with the RTL's changes since
+only the spacing. Run 19 routed run 18's tree with it, and its first detailed
+pass left 32,760 violations (run 18: 39,851) before it was stopped in the
+second. None of these builds has been signed off, and the next closing build
+from a clean clone decides routing, the clock report and sign-off. The whole state, with the RTL's changes since
 RTL freeze, is in the ABALONE-DPD open items (State).
 
 Open items, each with the place of its detail:
