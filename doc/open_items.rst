@@ -173,17 +173,6 @@ allow only the widths of their width tables, and the run was stopped. Since
 left 32,760 violations at a peak of 39.5 GB, and it was stopped in its second
 pass (the record of runs 18 and 19).
 
-CI time
-~~~~~~~
-
-Since 704e05d CI's global placement leaves out the timing- and
-routability-driven modes, which took 674 s of the flow's 1,731 s on c67b7e0's
-clean clone. A clean clone of 704e05d then passed in 23.6 minutes at 4 flow
-threads and 3 signoff jobs on a shared machine, over the 20 aimed at. Its
-flow took 21.6 minutes, 9 of them in synthesis and 6 in ``signoff run
---early``, and the function checks 23.6, 19 of them in mutants. The record of
-CI time gives the figures.
-
 Correlation budget
 ~~~~~~~~~~~~~~~~~~
 

@@ -88,7 +88,28 @@ whole                               1,414
 =================================== ==========
 
 Global placement fell from 785 to 242 s, and the function checks now set
-CI's time, mutants above all, at 3 signoff jobs. CI itself runs at the
-Makefile's 8 flow threads and 8 signoff jobs, which was not timed on a clean
-clone. The flow alone stays at about 21.6 minutes, over the 20 aimed at, as
-long as synthesis takes 9 minutes and ``signoff run --early`` 6.
+CI's time, mutants above all, at 3 signoff jobs.
+
+Within 20 minutes
+-----------------
+
+CI itself runs at the Makefile's 8 flow threads and 8 signoff jobs. A clean
+clone of 3e8ebae, run by ``bash .ci/run`` with an empty HOME and no other
+work on the machine, passed in 917 s (15.3 minutes):
+
+=================================== ==========
+step                                3e8ebae (s)
+=================================== ==========
+model-test, xcheck, divider-proof   10, 7, 24
+coverage                            218
+mutants (with design and bench)     511
+synth                               476
+floorplan                           104
+placement to ``3_place_gp``         177
+check_floorplan                     71
+signoff --early                     160
+function checks, in all             770
+flow, in all                        917
+=================================== ==========
+
+The flow sets the time again, and synthesis is half of it.

@@ -94,9 +94,6 @@ Open items, each with the place of its detail:
   clk_half edge that the 890 ps budgets assume (design review, R26).
 - The ECO's cell step routes in a cut-down copy of the block, and its sizing
   has run on a scratch copy only (the record of run 14e).
-- CI took 23.6 minutes on a clean clone of 704e05d at 4 flow threads and 3
-  signoff jobs, against the 20 aimed at; its flow alone took 21.6 (the record
-  of CI time).
 - The correlation budget is measured at LANES 1 only (open items, Correlation
   budget).
 - Signoff's mutants keep the divider's remainder bit 48, which no input
@@ -141,8 +138,9 @@ nothing else of size should run beside it.
 CI (`.ci/run`, which runs `make ci`) starts the function checks in the
 background and runs the flow beside them, in its own variant, so that its
 database never stands in for the full flow's. `build/ci/times.log` gets each
-step's time. How CI is arranged and what it takes are in the record of CI
-time.
+step's time. A clean clone of 3e8ebae passed in 15.3 minutes at the
+Makefile's 8 flow threads and 8 signoff jobs. How CI is arranged and what it
+takes are in the record of CI time.
 
 ## Layout of the repository
 
