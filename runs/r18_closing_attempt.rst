@@ -15,8 +15,8 @@ the tree stage and the global-route repair gave the same figures as run 17.
 synthesis, floorplan  538 s and 124 s.
 placement             1,284 s, beside a clean CI clone. Repair as in run 15.
 clock tree, pads      1,257 s and 467 s. Setup repair ended at +10.3 ps. Hold repair
-                      put 5,680 buffers in func and 899 in shift, and 13 more in shift
-                      after the 138 pads, 6,592 in all.
+                      put 5,680 buffers in func and 899 in shift, and the crossing-pads
+                      stage 13 more, 6,592 in all.
 global route          1,829 s. Overflow 0 after 4 extra iterations. Of the adjusted
                       resources, M2 60.8%, M3 54.5%, M4 33.8%, M5 16.5%, M6 10.9% and
                       M7 2.0% were used, 993,079 um of wire. The repair ended at +20.0
