@@ -533,8 +533,8 @@ Every macro has a halo of 2 um. A channel between macros keeps rows of at least
 14 um between the halos (18 um from macro to macro), long enough for each row
 to hold its end caps, taps and logic. Pins stand on the edges given in the
 interface specification (ABALONE-DPD interface, Ports), opposite the logic that
-they serve. They are on M5 and M7 on the north and south edges and on M4 and M6
-on the west and east edges. The scripts place macros and pins by query from
+they serve. They are on M5 on the north and south edges and on M4 and M6 on
+the west and east edges. The scripts place macros and pins by query from
 these rules, not by fixed coordinates.
 
 Power grid
