@@ -169,9 +169,9 @@ left 39,851 violations after its first pass (31 minutes) and peaked at
 42.9 GB, against the 36 GB aimed at. After its fifth pass 1,096 of its 1,202
 violations were Rect Only on the trunks' double-width wires, since M4 and M5
 allow only the widths of their width tables, and the run was stopped. Since
-284b9f6 the trunk rule doubles the spacing alone. With it run 19's first pass
-left 32,760 violations at a peak of 39.5 GB, and it was stopped in its second
-pass (the record of runs 18 and 19).
+284b9f6 the trunk rule doubles the spacing alone. With it run 19's first two
+passes left 32,760 and 4,727 violations, at a peak of 44.2 GB in the second,
+and it was stopped in its third pass (the record of runs 18 and 19).
 
 Correlation budget
 ~~~~~~~~~~~~~~~~~~

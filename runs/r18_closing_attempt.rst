@@ -81,6 +81,10 @@ the 20 ps margin, with 146 hold buffers (run 18: +20.0 ps and 45).
 The detailed router's first pass took 29.1 minutes and left 32,760
 violations, against run 18's 39,851 and run 14's 35,387, at a peak of
 39.5 GB (run 18: 39.6). The run was stopped in the second pass, 44 minutes
-in, so that CI could be run on the machine alone before the end of the
-session. Whether the later passes clear the trunks is not known yet. The
-next closing build, from a clean clone, decides it.
+in, so that CI could be run on the machine alone. Started again from the same
+global route, with the machine otherwise idle, the router repeated the first
+pass exactly (32,760 violations, 24.7 minutes), and its second pass left
+4,727 violations in 38.4 minutes, against run 18's 8,146 and run 14's 4,772.
+That pass peaked at 44.2 GB. The run was stopped at the end of the session in
+its third pass. The next closing build, from a clean clone, decides whether
+the later passes clear every violation.

@@ -139,4 +139,5 @@ left, most of them Rect Only on the clock trunks' double-width wires.
 Run 19 takes run 18's tree stage through global and detailed routing with
 the trunk rule of 284b9f6 (single width, double spacing). Its slack and
 overflow are its global route's. Its detailed route left 32,760 violations
-after the first pass and was stopped in the second.
+after the first pass and 4,727 after the second (run 18: 8,146), and was
+stopped in the third.

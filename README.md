@@ -71,9 +71,9 @@ the closing build from a clean clone of 83a8f99, reproduced run 17 to global
 route, and its detailed route was stopped with about 1,100 violations left,
 1,096 of them Rect Only on the clock trunks' double-width wires, which M4 and
 M5 do not allow (the record of run 18). Since 284b9f6 the trunk rule doubles
-only the spacing. Run 19 routed run 18's tree with it, and its first detailed
-pass left 32,760 violations (run 18: 39,851) before it was stopped in the
-second. None of these builds has been signed off, and the next closing build
+only the spacing. Run 19 routed run 18's tree with it, and its first two
+detailed passes left 32,760 and 4,727 violations (run 18: 39,851 and 8,146)
+before it was stopped in the third. None of these builds has been signed off, and the next closing build
 from a clean clone decides routing, the clock report and sign-off. The whole state, with the RTL's changes since
 RTL freeze, is in the ABALONE-DPD open items (State).
 
@@ -89,7 +89,8 @@ Open items, each with the place of its detail:
   margin).
 - The block has 2.5 times the plan's cell count (open items, Size).
 - Detailed routing needs up to 44 GB of the machine's 47 GB, 42.9 GB in run
-  18 against the 36 aimed at (open items, Detailed routing).
+  18 and 44.2 GB in run 19, against the 36 aimed at (open items, Detailed
+  routing).
 - The AXI4-Lite master's launch edge was corrected in the interface to the
   clk_half edge that the 890 ps budgets assume (design review, R26).
 - The ECO's cell step routes in a cut-down copy of the block, and its sizing
