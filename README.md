@@ -128,7 +128,7 @@ Python 3.
 | `make divider-proof` | the bound on the solver's divider numerators and the proof that the divider's remainder bit 48 never matters |
 | `make gatesim` | scan flush and divider phases on the final netlist, divider phases on the RTL |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
-| `make place_gp`, `make check_floorplan_gp`, `make early_gp` | global placement alone with the supply hookup, then the floorplan check and `signoff run --early` on its database, as CI runs them |
+| `make place_gp`, `make check_floorplan_gp`, `make early_gp` | global placement alone with the supply hookup, then the floorplan check and `signoff run --early` on its database. CI runs them in the variant `ci` with `CI_FLOW_ARGS`, whose global placement is neither timing- nor routability-driven |
 | `make cases` | rebuilds `tests/cases/` from the model |
 
 `build/` holds every result and may be a link to a cache folder. The flow runs
