@@ -83,6 +83,65 @@ proc edit_index {edits kind name} {
     return -1
 }
 
+# LOADS, as {NAME X Y} lists, cut into COUNT groups by halving along the
+# longer side of their bounding box
+proc split_groups {loads count} {
+    if {$count <= 1 || [llength $loads] <= 1} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+    set first [expr {$count / 2}]
+    set cut [expr {int(round([llength $loads] * $first / double($count)))}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+        [split_groups [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+proc group_centre {group} {
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+    }
+    return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+# The next wider master of MASTER's family (same function, drive flavour,
+# threshold voltage and pins) that DONT_USE_CELLS allows, or "" if none
+proc wider_master {master} {
+    if {![regexp {^(.*)x([0-9p]+)(f?)_ASAP7_75t_(L|R|SL)$} [$master getName] -> family drive flavor vt]} {
+        return ""
+    }
+    set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            set name [$other getName]
+            if {![regexp "^${family}x(\[0-9p\]+)${flavor}_ASAP7_75t_${vt}\$" $name] ||
+                [$other getWidth] <= [$master getWidth] ||
+                [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} continue
+            set barred 0
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $name]} {
+                    set barred 1
+                }
+            }
+            if {$barred} continue
+            if {$best eq "" || [$other getWidth] < [$best getWidth]} {
+                set best $other
+            }
+        }
+    }
+    return [expr {$best eq "" ? "" : [$best getName]}]
+}
+
+# the buffer that drives each split-off group of loads
+set split_buffer BUFx4_ASAP7_75t_L
+
 # hold at the fast corner
 # Endpoints are read before the first edit, which leaves the timer's paths stale.
 if {$corner eq "fast"} {
@@ -220,6 +279,102 @@ if {$corner eq "slow"} {
         puts [format "eco_cells: setup at %s %.1f ps; %.1f ps after sizing" $pin_name $start $slack]
     }
     puts "eco_cells: [dict size $sized] cells sized up for setup"
+
+    # Slew and capacitance: a net with a pin over its slew or capacitance
+    # limit has its loads split into groups by place, of about 24 loads each.
+    # The group nearest the driver stays on it, and each other group gets a
+    # buffer at its centre. On the lower metals of this kit a routed net's
+    # resistance sets the slew: the routed u_table reset fan-out of run 20,
+    # 82 loads on one BUFx10, had 100 ps of wire delay over 9 um and 418 ps of
+    # slew at SS against the 320 allowed, with 126 ps at its driver.
+    set report $::env(REPORTS_DIR)/eco_electrical_${mode}_slow_split.rpt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set handle [open $report]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set split_nets {}
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] != 1} {
+            error "eco_cells: no single pin $name from the report of violations"
+        }
+        set db_net [[sta::sta_to_db_pin $pin] getNet]
+        if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+            puts "eco_cells: $name is on no signal net and is left alone"
+            continue
+        }
+        dict set split_nets [$db_net getName] $db_net
+    }
+    set splits 0
+    dict for {net_name db_net} $split_nets {
+        set driver [$db_net getFirstOutput]
+        if {$driver eq "NULL"} {
+            puts "eco_cells: $net_name has no cell driver and is left alone"
+            continue
+        }
+        if {[string match *eco_split_* [[$driver getInst] getName]]} {
+            puts "eco_cells: $net_name is a split net already and is left alone"
+            continue
+        }
+        # A net split in an earlier session keeps the extraction of its whole
+        # route here, which its rerouting replaces, so the check judges it.
+        set source 0
+        foreach iterm [$db_net getITerms] {
+            if {[string match *eco_split_* [[$iterm getInst] getName]]} {
+                set source 1
+            }
+        }
+        if {$source} {
+            puts "eco_cells: $net_name feeds split buffers already and is left to the check"
+            continue
+        }
+        set loads {}
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+            }
+        }
+        if {[llength $loads] <= 24} {
+            # too few loads to split: the driver takes the next wider cell of its family
+            set inst [$driver getInst]
+            set original [[$inst getMaster] getName]
+            set wider [wider_master [$inst getMaster]]
+            if {$wider eq "" || [$inst isDoNotTouch] || [dict exists $sized [$inst getName]]} {
+                puts "eco_cells: $net_name, [llength $loads] loads on [$inst getName] ($original), has no wider cell to take and is left alone"
+                continue
+            }
+            lappend edits [list size [$inst getName] $original $wider]
+            eco_make_edit [lindex $edits end] [llength $edits]
+            dict set sized [$inst getName] 1
+            incr splits
+            puts "eco_cells: $net_name, [llength $loads] loads on [$inst getName], which goes from $original to $wider"
+            continue
+        }
+        set groups [split_groups $loads [expr {int(ceil([llength $loads] / 24.0))}]]
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set nearest -1
+        set nearest_distance 1e18
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [group_centre [lindex $groups $i]] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $i
+                set nearest_distance $distance
+            }
+        }
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            if {$i == $nearest} continue
+            set names [lmap load [lindex $groups $i] {lindex $load 0}]
+            set edit [list split [lindex $names 0] $split_buffer $names]
+            lappend edits $edit
+            eco_make_edit $edit [llength $edits]
+            incr splits
+        }
+        puts "eco_cells: $net_name, [llength $loads] loads on [[$driver getInst] getName], split into [llength $groups] groups"
+    }
+    puts "eco_cells: $splits split buffers and drivers sized for slew and capacitance"
 }
 
 # Only the list is written, and eco_cells_apply.tcl makes the edits on the
@@ -227,5 +382,7 @@ if {$corner eq "slow"} {
 # patches.
 eco_write_edits $edits_file $edits
 set buffer_count [llength [lsearch -all -index 0 $edits buffer]]
-puts "eco_cells: $mode $corner: [llength $edits] edits listed, $buffer_count delay cells and [expr {[llength $edits] - $buffer_count}] sizes"
+set split_count [llength [lsearch -all -index 0 $edits split]]
+puts "eco_cells: $mode $corner: [llength $edits] edits listed, $buffer_count delay cells,\
+    [expr {[llength $edits] - $buffer_count - $split_count}] sizes and $split_count split buffers"
 eco_summary "$mode $corner after cell edits"

@@ -26,15 +26,31 @@ if {![design_is_routed -verbose]} {
     lappend failures "nets left unrouted"
 }
 
+# slew and capacitance
+# Any pin over its limit fails the check, since sign-off's electrical check
+# holds every pin to them.
+set report $::env(REPORTS_DIR)/eco_electrical_${mode}_${corner}_after_the_cell_ECO.rpt
+set handle [open $report]
+set electrical [regexp -all {VIOLATED} [read $handle]]
+close $handle
+if {$electrical} {
+    lappend failures "$electrical slew and capacitance violations"
+}
+
 # the edited pins
-# A delay cell is judged at its load pin, a sized cell on the paths through
-# its pins.
+# A delay cell is judged at its load pin, a split buffer on the paths through
+# its loads, a sized cell on the paths through its pins.
 set edits [eco_read_edits $::env(RESULTS_DIR)/$::env(ABALONE_ECO_EDITS)]
 foreach edit $edits {
     if {[lindex $edit 0] eq "buffer"} {
         set pins [get_pins [lindex $edit 1]]
         set side -to
         set inst [[[[sta::sta_to_db_pin $pins] getNet] getFirstOutput] getInst]
+        set master [lindex $edit 2]
+    } elseif {[lindex $edit 0] eq "split"} {
+        set pins [lmap load [lindex $edit 3] {get_pins $load}]
+        set side -through
+        set inst [[[[sta::sta_to_db_pin [get_pins [lindex $edit 1]]] getNet] getFirstOutput] getInst]
         set master [lindex $edit 2]
     } else {
         set pins [get_pins -quiet [lindex $edit 1]/*]

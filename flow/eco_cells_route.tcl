@@ -39,7 +39,7 @@ proc shape_box {shape} {
 if {[info exists ::env(ABALONE_ECO_RELEASE)] && $::env(ABALONE_ECO_RELEASE)} {
     set edited {}
     foreach edit [eco_read_edits $::env(RESULTS_DIR)/$::env(ABALONE_ECO_EDITS)] {
-        if {[lindex $edit 0] eq "buffer"} {
+        if {[lindex $edit 0] in {buffer split}} {
             set pin_name [lindex $edit 1]
             set split [string last / $pin_name]
             set load [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]

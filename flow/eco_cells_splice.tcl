@@ -56,8 +56,12 @@ proc read_routes {file} {
             }
             route {
                 if {$token eq "("} {
-                    set values [lrange $tokens [expr {$i + 1}] [expr {$i + 3}]]
+                    # two coordinates and an optional extension, then ")"
+                    set values [lrange $tokens [expr {$i + 1}] [expr {$i + 4}]]
                     set close [lsearch -exact $values ")"]
+                    if {$close < 2} {
+                        error "eco_cells_splice: unreadable point in the route of $name: [lrange $values 0 3]"
+                    }
                     set values [lrange $values 0 [expr {$close - 1}]]
                     incr i [expr {[llength $values] + 1}]
                     if {[lindex $values 0] ne "*"} {

@@ -40,9 +40,10 @@ proc slvt_twin {master_name} {
 }
 
 # The cells step's edits, one Tcl list a line: "buffer PIN MASTER", a delay
-# cell inserted ahead of a load pin, or "size INSTANCE OLD NEW", a cell given
-# another master. Names are the timer's, so they are written as lists to keep
-# their escapes.
+# cell inserted ahead of a load pin, "size INSTANCE OLD NEW", a cell given
+# another master, or "split PIN MASTER LOADS", a buffer inserted ahead of a
+# group of a net's load pins (LOADS, of which PIN is the first). Names are the
+# timer's, so they are written as lists to keep their escapes.
 proc eco_read_edits {file} {
     set edits {}
     if {![file exists $file]} {
@@ -52,7 +53,7 @@ proc eco_read_edits {file} {
     foreach line [split [read $handle] "\n"] {
         if {[string trim $line] eq ""} continue
         if {[catch {llength $line} count] ||
-            !(([lindex $line 0] eq "buffer" && $count == 3) || ([lindex $line 0] eq "size" && $count == 4))} {
+            !(([lindex $line 0] eq "buffer" && $count == 3) || ([lindex $line 0] in {size split} && $count == 4))} {
             error "eco_cells: unreadable line in the list of edits: $line"
         }
         lappend edits $line
@@ -69,9 +70,66 @@ proc eco_write_edits {file edits} {
     close $handle
 }
 
+# The origin (dbu) of the run of fill cells nearest to X Y in which a cell of
+# WIDTH fits with the detailed placement padding on both sides. Each run is
+# given out once a session. A split buffer goes there rather than at the
+# centre of its loads, since the legalizer holds every other cell, and in
+# run 20's u_table, 96% full, five buffers at their loads' centres found no
+# gap (DPL-0036).
+proc eco_free_spot {x y width} {
+    global eco_fill_runs
+    set block [ord::get_db_block]
+    if {![info exists eco_fill_runs]} {
+        set by_row {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ni $::env(FILL_CELLS)} continue
+            set box [$inst getBBox]
+            dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+        set eco_fill_runs {}
+        dict for {row_y spans} $by_row {
+            set run {}
+            foreach span [lsort -integer -index 0 $spans] {
+                if {[llength $run] && [lindex $span 0] == [lindex $run 1]} {
+                    lset run 1 [lindex $span 1]
+                } else {
+                    if {[llength $run]} {
+                        lappend eco_fill_runs [list {*}$run $row_y]
+                    }
+                    set run $span
+                }
+            }
+            if {[llength $run]} {
+                lappend eco_fill_runs [list {*}$run $row_y]
+            }
+        }
+    }
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set pad [expr {$::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) * $site_width}]
+    set best -1
+    set best_distance 1e18
+    for {set i 0} {$i < [llength $eco_fill_runs]} {incr i} {
+        lassign [lindex $eco_fill_runs $i] x1 x2 row_y
+        if {$x2 - $x1 < $width + 2 * $pad} continue
+        set at [expr {min(max($x, $x1 + $pad), $x2 - $pad - $width)}]
+        set distance [expr {abs($at - $x) + abs($row_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $i
+            set best_distance $distance
+            set spot [list $at $row_y]
+        }
+    }
+    if {$best < 0} {
+        error "eco_cells: no run of fill holds a cell $width dbu wide"
+    }
+    set eco_fill_runs [lreplace $eco_fill_runs $best $best]
+    return $spot
+}
+
 # Makes edit number INDEX and returns the odb instance that it added or
-# changed. A buffer is named after eco_hold_INDEX and starts at its load's
-# origin.
+# changed. A delay cell is named after eco_hold_INDEX and starts at its load's
+# origin, a split buffer after eco_split_INDEX in the run of fill nearest to
+# the centre of its loads.
 proc eco_make_edit {edit index} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -89,6 +147,37 @@ proc eco_make_edit {edit index} {
             # insert_buffer appends a number to the names, so the buffer is
             # found as the pin's new driver.
             set inst [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+            if {[[$inst getMaster] getName] ne $master} {
+                error "eco_cells: insert_buffer left $pin_name driven by [$inst getName]"
+            }
+        }
+        split {
+            lassign $edit - pin_name master load_names
+            if {[lindex $load_names 0] ne $pin_name} {
+                error "eco_cells: $pin_name is not the first load of split edit $index"
+            }
+            set loads {}
+            foreach load_name $load_names {
+                set load [get_pins -quiet $load_name]
+                if {[llength $load] != 1} {
+                    error "eco_cells: [llength $load] pins match $load_name, a load of split edit $index"
+                }
+                lappend loads $load
+            }
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load $loads {
+                lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set count [llength $loads]
+            lassign [eco_free_spot [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+                [[[ord::get_db] findMaster $master] getWidth]] x y
+            insert_buffer -buffer_cell $master -load_pins $loads \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name eco_split_$index -net_name eco_split_net_$index
+            set inst [[[[sta::sta_to_db_pin [get_pins $pin_name]] getNet] getFirstOutput] getInst]
             if {[[$inst getMaster] getName] ne $master} {
                 error "eco_cells: insert_buffer left $pin_name driven by [$inst getName]"
             }

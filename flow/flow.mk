@@ -173,15 +173,18 @@ eco: route
 # short of hold at the fast corner.
 #
 # The cells step decides once in each mode at each corner, on the same
-# extraction, listing a delay cell ahead of each pin that misses hold and wider
-# cells on paths that miss setup. The edits go onto the unextracted database,
-# where only the new and resized cells are legalized, fill goes back around
-# them and their nets are routed globally. Those nets are then routed in a
-# cut-down copy of the block with every other wire held, and the routes are
-# written into the database. Where the router leaves violations, the route is
-# made again with the nets that cross an edited cell on M1 or M2 routed too.
-# The check extracts the result and fails, in any mode or corner, on a routing
-# violation or an edited pin that still misses.
+# extraction, listing a delay cell ahead of each pin that misses hold, wider
+# cells on paths that miss setup and, at the slow corner, a buffer ahead of each
+# group of about 24 loads on a net with a pin over its slew or capacitance limit
+# (a wider driver where the net has fewer loads). The edits go onto the
+# unextracted database, where only the new and resized cells are legalized, fill
+# goes back around them and their nets are routed globally. Those nets are then
+# routed in a cut-down copy of the block with every other wire held, and the
+# routes are written into the database. Where the router leaves violations, the
+# route is made again with the nets that cross an edited cell on M1 or M2 routed
+# too. The check extracts the result and fails, in any mode or corner, on a
+# routing violation, a pin over its slew or capacitance limit, or an edited pin
+# that still misses.
 ECO_STEPS ?= vt cells
 ECO_SPEF = $(if $(filter vt,$(ECO_STEPS)),5_5_eco_vt.spef,5_7_eco_cells_before.spef)
 ECO_PASSES = fast:func fast:shift slow:func slow:shift
