@@ -34,6 +34,8 @@ run   stage      commit       WNS       TNS        hold WNS  overflow   DRC     
 17    global rt. ace3b23      +20.0     \-         repaired  0          stopped   \-           r15_clock_rework
 18    det. route 83a8f99      +20.0     \-         repaired  0          stopped   \-           r18_closing_attempt
 19    det. route 284b9f6      +19.9     \-         repaired  0          stopped   \-           r18_closing_attempt
+20    sign-off   284b9f6      +40.8     0          +4.7      0          0         18,160       r20_closing
+20b   sign-off   aee3819      +40.8     0          +4.7      0          22        18,161       r20_closing
 ===== ========== ============ ========= ========== ========= ========== ========= ============ ======================
 
 Run 1a is LANES 1 and run 1b LANES 2, on the RTL of the working tree after
@@ -141,3 +143,15 @@ the trunk rule of 284b9f6 (single width, double spacing). Its slack and
 overflow are its global route's. Its detailed route left 32,760 violations
 after the first pass and 4,727 after the second (run 18: 8,146), and was
 stopped in the third.
+
+Run 20 takes run 19's global route, in the same build folder, through
+detailed routing, the ECO, the final stage, the whole ``signoff run`` and our
+own scripts, at commit 284b9f6. Its slack is sign-off's (setup in func at SS,
+hold at FF in both modes), and its DRC count the router's and sign-off's. It
+ended ``SIGNOFF FAIL`` on electrical alone, with 103 pins over the 320 ps
+slew limit at SS. Run 20b repeats it from its ECO stage with the ECO of
+aee3819, whose cells step splits those nets, and its figures are sign-off's
+in the same way. It cleared electrical and ended ``SIGNOFF FAIL`` on drc and
+routing: its DRC count is the 22 corner-spacing violations of sign-off's
+routing check (and 8 drc markers), all at nets that the ECO routed.
+
