@@ -129,13 +129,11 @@ Findings
        margins).
      - own script clock_report after CTS and after routing (both arrivals of
        every crossing pair, SS and FF, both modes), signoff slack
-     - open: run 14 after routing missed every pair direction but core to
-       half at SS (108.3, 99.1 and 149.6 ps), since its divided trees ended
-       98 and 132 ps after clk_core. With the divided trees built by script
-       (R22 to R25), run 15's clock report after the tree, with estimated
-       wires, gives 48.9, 32.6, 10.6 and 28.3 ps at SS in func and at most
-       33.6 ps at FF, and 52.4 ps at worst in shift. The routed figures
-       decide the row
+     - closed by run 20b: after routing, the clock report's worst pairs at
+       SS in func are 44.5 ps (core to half), 33.0 (half to core), 19.6
+       (core to qtr) and 56.3 (qtr to core), 61.3 ps at worst in shift, and
+       at most 42.1 ps at FF, none over 80. Run 14, with the trees of the
+       flow's builder, had 108.3, 99.1 and 149.6 ps at SS
    * - R8
      - In shift mode the half and qtr muxes took scan_clk with no divider
        delay, and the offset between the trees reversed. The shadow to active
@@ -147,12 +145,9 @@ Findings
        margins).
      - signoff slack in mode shift at SS and FF, with the min-delay paths into
        the active table listed after CTS
-     - open: scan legs padded and shift hold repaired before and after the
-       crossing pads, and once more at the slow corner alone. Signoff slack
-       in mode shift met hold at SS and FF in runs 8, 9 and 12a. After run
-       15's tree, ``scripts/table_hold.tcl`` in mode shift lists 3,456
-       endpoints into the active table with hold met by at least 33.3 ps at
-       SS and 10.6 ps at FF. Signoff slack on run 15 decides the row
+     - closed by run 20: signoff slack in mode shift meets hold by 21.2 ps
+       at SS, 16.2 at TT and 4.7 at FF, on the trees of the clock rework
+       (runs 8, 9 and 12a met it on the earlier trees)
    * - R9
      - The real-time path holds about 60% of the cells but had a 74 um column,
        about 66% dense before repair and before scan, which adds 11 to 13%.
@@ -268,8 +263,8 @@ wires (the record of run 15). These rows are the cases that failed.
      - own check in post_cts.tcl, seen to fail on the trial's database
        (max_length31410 on half_clk); clock report after the tree and after
        routing, skew at most 80 at SS and FF
-     - open: to be judged on the first routed build of these stages. Run
-       17 met it after the tree, with estimated wires
+     - closed by run 20b: after routing, clk_half's skew is 59.8 ps at SS
+       and 36.9 at FF, and the tree stage's check passed
    * - R23
      - The crossing pads compared each clk_core register with the divided
        clock's mean. With the trees aligned they placed none, while 148
@@ -279,9 +274,10 @@ wires (the record of run 15). These rows are the cases that failed.
      - A register's need comes from the latest clock pin among its partners,
        macros included.
      - clock report's pair section after routing, SS and FF in both modes
-     - open: after run 17's tree, with estimated wires, 73 core to half pairs
-       still stand over 40 ps at SS (48.9 ps at worst), since the pads stage
-       rounds a need under 11 ps to no pad. None is over 80
+     - closed by run 20b: after routing, no pair is over 80 ps. 50 core to
+       half pairs stand over 40 ps at SS in func (44.5 ps at worst) and 174
+       qtr to core pairs (56.3), since the pads stage rounds a need under 11
+       ps to no pad, which the 40 ps aim allows
    * - R24
      - Balancing pads clk_core up to the divided means, and a pad of 32 ps
        took clk_core's maximum to 362.0 ps at SS with estimated wires on run
@@ -291,8 +287,8 @@ wires (the record of run 15). These rows are the cases that failed.
        most, and clk_half's one-mid tree may end up to about 20 ps later.
        The ceiling is checked after routing.
      - clock report after routing, clk_core's maximum at SS
-     - open: to be judged on the first routed build of these stages. Run
-       17 met it after the tree, with estimated wires
+     - closed by run 20b: clk_core's maximum after routing is 338.5 ps at
+       SS in func (350 allowed), and 228.8 at FF
    * - R25
      - Leaf groups were bounded by register count alone. 23 registers over
        57 x 43 um behind a BUFx12 gave 59.3 ps of clock-pin slew at TT with
@@ -301,8 +297,8 @@ wires (the record of run 15). These rows are the cases that failed.
      - medium
      - A leaf group is split while it spans more than 30 um, half perimeter.
      - signoff clocks (clock-pin slew at TT) on run 15
-     - open: to be judged on the first routed build of these stages. Run
-       17 met it after the tree, with estimated wires
+     - closed by run 20: signoff clocks gives 37.3 ps at the worst clock
+       pin at TT (u_table/shadow_b[4]), against 60
 
 Interface
 ---------
@@ -336,7 +332,8 @@ AXI4-Lite ports of run 14e's final database against the interface.
        values to each clk_half edge.
      - signoff slack and port budgets on the closing build (AXI4-Lite inputs
        and outputs at 890 ps)
-     - open: to be judged on the closing build
+     - closed by run 20: signoff slack and constrained pass in both modes,
+       with the AXI4-Lite ports timed against their 890 ps budgets
 
 Settled without a failing case
 ------------------------------

@@ -1,7 +1,7 @@
 ABALONE-DPD integration notes
 =============================
 
-``abalone_dpd`` is one flat ASAP7 block of 278.272 um by 140.136 um (run 14),
+``abalone_dpd`` is one flat ASAP7 block of 279.157 um by 140.579 um (run 20b),
 with nine SRAM macros, one VDD and VSS pair, two functional clock inputs and a
 scan clock. Samples enter on the north edge and leave on the south edge, and
 a 129-bit receive bus crosses it from the west edge to the east edge along the
@@ -10,11 +10,11 @@ connect, clock, power and test the block. The ports, registers and their
 behaviour are specified in the ABALONE-DPD interface, and the reasons behind
 the floorplan and the clocks in the ABALONE-DPD specification.
 
-The block is not signed off. Figures come from the latest runs, each named
-where it is used: run 14 is the last build routed and put through the whole
-sign-off run, run 14e is the cell ECO on run 14's routed database, and run 17
-is the current clock-tree build, measured after the tree with estimated
-wires. The closing build replaces them.
+The block is not signed off: run 20b, the closing build, passes every check
+of the sign-off run but drc and routing, which find corner-spacing
+violations at the nets that its ECO routed (ABALONE-DPD open items, ECO
+routes). Figures come from run 20b, and from run 20, the same build before
+its ECO edits, where a figure is named so. Both are recorded in ``runs/``.
 
 Placement
 ---------
@@ -22,7 +22,7 @@ Placement
 The pins are placed for the block in R0, with the transmit source to the
 north, the DAC and the observation receiver to the south, and the receive
 chain's two neighbours to the west and the east. Positions below are in um
-from the die's south-west corner, in run 14e's final database.
+from the die's south-west corner, in run 20b's final database.
 
 The real-time path fills the west of the die, and the nine macros stand east
 of it with a 2 um halo each. In each pair below the first instance is the
@@ -31,11 +31,11 @@ lower one.
 ============================== ================== ============= ==================== ===================
 instances                      macro              orientation   x (um)               y (um)
 ============================== ================== ============= ==================== ===================
-``u_cap_ref0``, ``u_cap_ref1`` fakeram_256x64     MY            161.004 to 177.724   1.104 to 85.152
-``u_cap_fb0``, ``u_cap_fb1``   fakeram_256x64     R0            195.724 to 212.444   1.104 to 85.152
-``u_bank0``, ``u_bank2``       fakeregfile_128x64 MY            242.516 to 250.876   1.104 to 68.304
-``u_bank1``, ``u_bank3``       fakeregfile_128x64 R0            268.876 to 277.236   1.104 to 68.304
-``u_coef``                     fakeram7_64x28     R0            262.606 to 277.236   119.088 to 125.088
+``u_cap_ref0``, ``u_cap_ref1`` fakeram_256x64     MY            164.157 to 180.877   1.104 to 85.152
+``u_cap_fb0``, ``u_cap_fb1``   fakeram_256x64     R0            198.877 to 215.597   1.104 to 85.152
+``u_bank0``, ``u_bank2``       fakeregfile_128x64 MY            243.434 to 251.794   1.104 to 68.304
+``u_bank1``, ``u_bank3``       fakeregfile_128x64 R0            269.794 to 278.154   1.104 to 68.304
+``u_coef``                     fakeram7_64x28     R0            263.524 to 278.154   119.328 to 125.328
 ============================== ================== ============= ==================== ===================
 
 Ports
@@ -55,42 +55,42 @@ them over M4 and M6, so each pin's position must be taken from the abstract.
      - ports
      - dir
      - layer
-     - position (um, run 14e)
+     - position (um, run 20b)
      - clock
      - budget outside
    * - north
      - ``tx_env[9:0]``, ``tx_i[15:0]``, ``tx_q[15:0]``, ``tx_valid``
      - in
      - M5
-     - x 134.3 to 140.4
+     - x 137.5 to 143.5
      - clk_core
      - input 400 ps
    * - north
      - ``clk_core``
      - in
      - M5
-     - x 159.1
+     - x 162.3
      - \-
      - \-
    * - north
      - ``half_phase``
      - out
      - M5
-     - x 159.2
+     - x 162.4
      - clk_core
      - output 490 ps
    * - north
      - ``s_axi_*`` (AXI4-Lite, 106 pins)
      - in, out
      - M5
-     - x 233.1 to 248.4
+     - x 234.0 to 249.2
      - clk_half
      - 890 ps each way
    * - north
      - ``s_axi_aresetn``
      - in
      - M5
-     - among the AXI pins, x 234.8
+     - among the AXI pins, x 235.7
      - async
      - \-
    * - south
@@ -104,7 +104,7 @@ them over M4 and M6, so each pin's position must be taken from the abstract.
      - ``fb_i[11:0]``, ``fb_q[11:0]``, ``fb_valid``
      - in
      - M5
-     - x 177.8 to 181.3
+     - x 181.0 to 184.4
      - clk_core
      - input 445 ps
    * - south
@@ -112,21 +112,21 @@ them over M4 and M6, so each pin's position must be taken from the abstract.
        ``scan_out[7:0]``, ``test_mode``
      - in, out
      - M5
-     - x 214.5 to 217.3
+     - x 217.7 to 220.4
      - see Scan
      - see Scan
    * - west
      - ``rx_in[128:0]``, ``clk_rx``
      - in
      - M4, M6
-     - y 127.1 to 138.9
+     - y 127.4 to 139.2
      - clk_rx
      - input 460 ps
    * - east
      - ``rx_out[128:0]``
      - out
      - M4, M6
-     - y 127.1 to 139.0
+     - y 127.4 to 139.3
      - clk_rx
      - output 460 ps
 
@@ -164,65 +164,50 @@ Clock latency
 
 The table gives the late arrival at the register and macro clock pins,
 counted from the clock's own port, for each clock that a port is timed
-against. Arrivals are min / mean / max in ps, from the block's clock report.
-Run 14 is measured on the routed and extracted database, and run 17 after its
-clock tree with estimated wires. No TT figure was measured, because the clock
-report runs at SS and FF only.
+against. Arrivals are min / mean / max in ps, from the block's clock report on
+run 20b's routed and extracted database. No TT figure was measured, because
+the clock report runs at SS and FF only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 28 24 24
 
    * - clock, from its port
-     - run 14, SS
-     - run 14, FF
-     - run 17, SS
-     - run 17, FF
+     - run 20b, SS
+     - run 20b, FF
    * - clk_core, from ``clk_core``
-     - 270.9 / 293.0 / 382.5
-     - 172.3 / 190.1 / 242.8
-     - 307.9 / 327.1 / 343.1
-     - 197.2 / 212.3 / 227.0
+     - 289.7 / 306.2 / 338.5
+     - 185.3 / 200.1 / 228.8
    * - clk_half, from ``clk_core``
-     - 373.4 / 390.5 / 457.9
-     - 231.5 / 248.3 / 294.6
-     - 324.6 / 345.9 / 397.5
-     - 207.1 / 220.6 / 255.2
+     - 302.8 / 325.2 / 362.6
+     - 195.2 / 206.8 / 232.1
    * - clk_qtr, from ``clk_core``
-     - 406.4 / 424.9 / 513.6
-     - 255.2 / 267.3 / 331.9
-     - 326.6 / 344.0 / 368.0
-     - 204.6 / 220.6 / 236.9
+     - 311.7 / 336.3 / 364.1
+     - 197.0 / 216.9 / 237.9
    * - clk_rx, from ``clk_rx``
-     - 213.6 / 217.0 / 220.1
-     - 145.8 / 148.8 / 151.4
-     - 229.7 / 230.5 / 231.0
-     - 159.7 / 160.2 / 160.8
+     - 215.1 / 219.6 / 224.0
+     - 151.0 / 155.2 / 159.4
    * - all registers, from ``scan_clk`` (shift)
-     - 402.6 / 516.0 / 692.0
-     - 283.3 / 339.1 / 454.0
-     - not measured
-     - not measured
+     - 411.9 / 492.0 / 543.6
+     - 291.9 / 326.9 / 361.6
 
 The mean is the figure that the top must balance. The logic outside that
 exchanges data with a port must be clocked at the moment the port's clock
 reaches the block's pin plus the block's mean latency for that clock, at
-every corner. For example, at SS in run 14, a register outside that drives
-``tx_i`` is clocked 293.0 ps after clk_core reaches the block's pin, and it
+every corner. For example, at SS in run 20b, a register outside that drives
+``tx_i`` is clocked 306.2 ps after clk_core reaches the block's pin, and it
 then has 400 ps for its clock-to-output and its wire. The same register at FF
-is clocked 190.1 ps after the pin, so the top's own tree must track the
+is clocked 200.1 ps after the pin, so the top's own tree must track the
 block's latency from one corner to the other, not only match it at one.
 
 Note that the AXI4-Lite master is clocked by clk_core but balanced against
-clk_half, whose registers stood 97.5 ps later than clk_core's at SS in run 14
-(390.5 against 293.0 ps). In run 17 the two means are 18.8 ps apart. The
-receive neighbours balance against clk_rx alone.
+clk_half, whose registers stand 19.0 ps later than clk_core's at SS in run
+20b (325.2 against 306.2 ps) and 6.7 ps later at FF. The receive neighbours
+balance against clk_rx alone.
 
-Insertion delay, skew and the crossing pairs missed their targets at SS in
-run 14 (ABALONE-DPD specification, Clock trees). They are the block's own
-targets and do not change the budgets above, but a late or wide tree moves
-the means that the top balances against. In run 17 every row of the clock
-report is met at SS and FF in func, with estimated wires.
+Insertion delay, skew and the crossing pairs meet their targets at SS and FF
+in both modes in run 20b (ABALONE-DPD specification, Clock trees). They are
+the block's own targets and do not change the budgets above.
 
 half_phase and the AXI4-Lite master
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -240,7 +225,7 @@ itself, which presents the same values to each clk_half edge.
 half_phase is driven from a copy of the dividers on the clk_core tree and is
 timed like the DAC outputs (490 ps on clk_core). It is correct from 12 clk_core
 edges into the power-up reset on, while rst_n is still low, in the gate-level
-divider-phase simulation of run 14's final netlist. rst_n does not stop the
+divider-phase simulation of run 20b's final netlist. rst_n does not stop the
 divided clocks, and its divider clear never cancels an edge that half_phase
 has announced (ABALONE-DPD specification, Clocks and resets). The master
 therefore stays in step through rst_n and needs no reset from it.
@@ -314,11 +299,11 @@ Scan
 There are eight chains, from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the
 south edge, each inside one clock domain, so no lockup latch is needed. Every
 register is on a chain except the two reset synchronizers and the two
-divider flops (ABALONE-DPD specification, Scan). Run 17, on later RTL, has
+divider flops (ABALONE-DPD specification, Scan). Run 20b, on later RTL, has
 16 more clk_core registers than run 14.
 
 ===== ========= ================================ ============== ==============
-chain domain    ports                            flops, run 14  flops, run 17
+chain domain    ports                            flops, run 14  flops, run 20b
 ===== ========= ================================ ============== ==============
 0     clk_core  ``scan_in[0]``, ``scan_out[0]``  2,117          2,122
 1     clk_core  ``scan_in[1]``, ``scan_out[1]``  2,117          2,122
@@ -330,8 +315,8 @@ chain domain    ports                            flops, run 14  flops, run 17
 7     clk_rx    ``scan_in[7]``, ``scan_out[7]``  258            258
 ===== ========= ================================ ============== ==============
 
-A full load takes as many scan_clk cycles as the longest chain, 2,117 in run
-14 (21.2 us at 100 MHz). The scan flush on run 14's final netlist passed a
+A full load takes as many scan_clk cycles as the longest chain, 2,122 in run
+20b (21.2 us at 100 MHz). The scan flush on run 20b's final netlist passed a
 pattern through all eight chains, each in exactly its length.
 
 ================= =========== ================================================================
@@ -350,7 +335,7 @@ control           functional  test
 
 In shift mode every port, scan_in and scan_out among them, is timed against
 scan_clk with 4 ns of its 10 ns outside on each side, counted from the mean
-scan_clk arrival at the registers (516.0 ps at SS in run 14). In functional
+scan_clk arrival at the registers (492.0 ps at SS in run 20b). In functional
 mode each scan port has half of its chain's clock period, a path that no
 functional transfer uses while scan_en is low.
 
@@ -362,7 +347,7 @@ rows' followpins, and M5, M6 and M7 straps cover the core and the macros.
 The block's supply pins are its M8 and M9 straps, which the top connects to.
 
 ===== ======= ========================= ======= ======== =========================================
-net   layer   direction                 straps  width    centre lines (run 14e)
+net   layer   direction                 straps  width    centre lines (run 20b)
 ===== ======= ========================= ======= ======== =========================================
 VSS   M8      west to east, full width  13      1.6 um   y = 3.080 + 10.8 k, k = 0 to 12
 VDD   M8      west to east, full width  13      1.6 um   y = 6.280 + 10.8 k, k = 0 to 12
@@ -372,8 +357,8 @@ VDD   M9      south to north, full      26      1.6 um   x = 6.226 + 10.8 k, k =
               height
 ===== ======= ========================= ======= ======== =========================================
 
-The M8 straps run from x = 1.026 to 277.236 um and the M9 straps from
-y = 1.071 to 139.059 um, over the core. A VDD and VSS pair takes 4.8 um of
+The M8 straps run from x = 1.026 to 278.154 um and the M9 straps from
+y = 1.071 to 139.329 um, over the core. A VDD and VSS pair takes 4.8 um of
 each 10.8 um pitch. The top's grid lands on these straps, at their pitch and
 offset or a multiple of it, so that its own straps overlap the block's on the
 same net.
@@ -393,17 +378,17 @@ fakeram7_64x28 (coefficients)  1     1 mW       north-east, under the receive ba
 The specification gives the macros these draws, 29 mW in all, for the drop
 analysis. The banks draw the most for their area, and the worst drop is at
 ``u_bank1`` in the south-east corner. On the testbench's sustained workload
-the block drew 98.5 mW at SS in run 14 (about 156 mA at 0.63 V), 49.1 mW of
+the block drew 99.0 mW at SS in run 20b (about 157 mA at 0.63 V), 49.1 mW of
 it in the macros.
 
 The static drop is measured from the block's M8 and M9 pins, so it is the
 block's own share. The top's drop up to those pins adds to it at every cell.
 
 ===== ================ ====================== ==============================
-rail  limit            run 14                 left under the limit
+rail  limit            run 20b                left under the limit
 ===== ================ ====================== ==============================
-VDD   2% (12.6 mV)     1.57% (9.88 mV)        0.43% (2.72 mV)
-VSS   2% (12.6 mV)     1.42% (8.96 mV)        0.58% (3.64 mV)
+VDD   2% (12.6 mV)     1.62% (10.2 mV)        0.38% (2.4 mV)
+VSS   2% (12.6 mV)     1.49% (9.41 mV)        0.51% (3.2 mV)
 ===== ================ ====================== ==============================
 
 Routing over the block
@@ -414,7 +399,7 @@ the whole outline. The top may route over the block on M8 and M9 only, in the
 6.0 um between strap pairs and parallel to them, west to east on M8 and south
 to north on M9.
 
-The receive band is the top 12 um of the core, from y = 127.05 to 139.05 um,
+The receive band is the top 12 um of the core, from y = 127.32 to 139.32 um,
 along the whole north edge. The block carries the receive bus through it on
 M4 and M6, with the first stage within 8 um of the west pins, the second
 within 8 um of the east pins and the repeaters in the rows under the band. No
@@ -439,7 +424,7 @@ the hand-off views).
    * - ``abalone_dpd.gds``
      - Layout for the top's stream-out. The kit has no layout for the
        fakeram and fakeregfile macros, so the stream references the three
-       macro names with no structure for them (run 14e's stream).
+       macro names with no structure for them (run 20b's stream).
    * - ``abalone_dpd.lef``
      - Abstract for the top's placement and routing: the outline, every pin
        on its layer and edge, obstructions on M1 to M7, and the M8 and M9
@@ -481,19 +466,15 @@ What was not checked
 - No TT clock latency was measured.
 - Top-level wires on M8 and M9 over the block were not modelled. The block
   was extracted and timed with no wire over it but its own straps.
-- Run 14e was judged on slack and routing alone. DRC, LVS, the drop, power,
-  gate-level simulation and the scan flush were run on run 14's database,
-  one delay cell earlier.
+- The hand-off views were written and loaded once (the record of the
+  hand-off views). The Liberty models were not compared with flat timing of
+  the block at the top.
 
 Open items
 ----------
 
-- The block is not signed off. Run 14 missed insertion delay, skew and the
-  crossing pairs at SS. Run 17's trees meet them with estimated wires, and
-  the closing build decides them on the routed block.
-- Hold at FF has 0.2 ps of margin in run 14e, in func and in shift, on a scan
-  link in the region tables. The top's flat STA may see it move with its own
-  parasitics and clock arrivals.
+- Hold at FF has 4.7 ps of margin in run 20b, in func and in shift. The
+  top's flat STA may see it move with its own parasitics and clock arrivals.
 - The GDS holds no layout for the nine macros. The top must merge its own
   views of fakeram_256x64, fakeregfile_128x64 and fakeram7_64x28, or treat
   them as black boxes in its DRC and LVS.

@@ -113,3 +113,10 @@ flow, in all                        917
 =================================== ==========
 
 The flow sets the time again, and synthesis is half of it.
+
+A clean clone of bb442b5, which changes the ECO's scripts only, passed
+``bash .ci/run`` in 903 s with an empty HOME, at CI's own 8 flow threads and 8
+signoff jobs. It ran at nice 19 beside run 20b's sign-off run and the
+hand-off views, so its step times are not a quiet machine's: synth 402 s,
+floorplan 97, place_gp 274, check_floorplan 55, signoff --early 130, and
+mutants 509 beside them.

@@ -183,3 +183,36 @@ What was not checked
 - No model was compared with flat timing of the block, so their arcs are
   not held to sign-off's figures.
 - The abstract was not placed or routed in a top.
+
+Run 20b's views
+---------------
+
+``make handoff`` and ``make handoff-check`` ran on run 20b's final database,
+at the default 2 threads, beside its sign-off run. The manifest names commit
+aee3819 and run ``base-c8089a2e1073`` (the variant and the start of the final
+stage's stamp). The sessions took 102 s for the views, 137 to 199 s for each
+of the six models and 328 s and 198 s for the two SDCs, 27 minutes in all.
+handoff-check passed all 15 of its steps in about 3 minutes.
+
+======================================== ===========
+file                                     bytes
+======================================== ===========
+``abalone_dpd.gds``                      189,694,532
+``abalone_dpd.def``                      160,237,685
+``abalone_dpd.odb``                      246,775,574
+``abalone_dpd.v``                        25,258,627
+``abalone_dpd.lef``                      80,117
+``abalone_dpd_SS.spef`` (TT, FF alike)   215,592,736
+``abalone_dpd_func_SS.lib``              323,766
+``abalone_dpd_func_TT.lib``              323,099
+``abalone_dpd_func_FF.lib``              323,186
+``abalone_dpd_shift_SS.lib``             396,338
+``abalone_dpd_shift_TT.lib``             395,789
+``abalone_dpd_shift_FF.lib``             395,519
+``abalone_dpd.func.sdc``                 214,100
+``abalone_dpd.shift.sdc``                1,074,566
+======================================== ===========
+
+The three SPEF files are one extraction and have the same sha256. What was
+not checked is as above, for run 20b's views. The GDS holds the three macro
+cells with no shapes, as read in KLayout.

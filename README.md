@@ -10,91 +10,125 @@ new coefficients at clk_qtr and loads them as a region table. A 129-bit receive
 bus crosses the block on clk_rx. The block is one flat level, `abalone_dpd`,
 with nine SRAM macros and scan.
 
-![Final layout of run 14, cells coloured by unit](runs/r14_final.png)
+![Final layout of run 20b, cells coloured by unit](runs/r20_final.png)
 
-The final layout of run 14, 278 by 140 um. The real-time CORDIC (red) and
+The final layout of run 20b, 279 by 141 um. The real-time CORDIC (red) and
 datapath (orange) fill the west, and the region tables (purple) sit between
 them and the capture macros. The correlation engine (blue) lies between the
 capture macros and the banks on the east edge, and the solver (green) and
 `u_coef` sit in the north-east.
 
 The specification, the interface (ports and registers), the design review, the
-verification document, the open items and the integration note are in `doc/`.
-The runs and their records are in `runs/`.
+verification document, the open items, the integration note and the
+deliverable results (worst slack between the clocks, divider phases) are in
+`doc/`. The runs and their records are in `runs/`.
 
 ## Targets and results
 
-Run 14 is the latest whole build: the RTL of commit 22ada66 through the stages
-of commit 110e2f6, with a whole `signoff run` in both modes and our own
-scripts. Run 14e is the ECO stage's cell step of commit 6ef8586 on run 14's
-routed database, judged by `signoff run --only slack,routing`. Sign-off times
-one corner a session, on parasitics extracted from the final layout. The
-macros' views are typical only.
+Run 20b is the closing build: the RTL of commit eeb710c through the stages of
+commit 284b9f6 to detailed routing (run 20, from an empty `build/` in a clean
+clone), then the ECO of commit aee3819, the final stage, the whole `signoff
+run` and our own scripts. Sign-off times one corner a session, on parasitics
+extracted from the final layout. The macros' views are typical only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| period, clk_core | 889 ps at SS | setup +10.1 ps in func at SS, +181.1 at TT, +214.1 at FF, and +789.5, +793.6 and +795.7 in shift: met | run 14, signoff slack |
-| hold, both modes | 0 ps at SS and FF | +15.7, +5.2 and +0.2 ps at SS, TT and FF in func, and +9.2, +5.2 and +0.2 in shift: met, with a delay cell on the scan link to thresholds[79]'s SI, which missed by 0.9 ps at FF in run 14 | run 14e, signoff slack |
-| insertion delay | 350 ps for clk_core and clk_rx, 420 ps for clk_half and clk_qtr, at SS | maximum 382.5, 457.9, 513.6 and 220.1 ps (clk_core, clk_half, clk_qtr, clk_rx), mean 293.0, 390.5, 424.9 and 217.0: missed but for clk_rx. At FF all met (242.8, 294.6, 331.9, 151.4) | run 14, clock report, func |
-| skew within a clock | 80 ps | 111.6, 84.5, 107.3 and 6.4 ps at SS: missed but for clk_rx. 70.5, 63.1, 76.7 and 5.6 at FF | run 14, clock report |
-| crossing pairs | 80 ps, aim 40 | at SS in func, core to half 75.5 ps, half to core 108.3, core to qtr 99.1, qtr to core 149.6 (1,897 of 1,898 over 80): missed. At FF the first three meet 80 ps (55.1, 62.0, 57.1) and qtr to core reaches 88.3 (758 over 80) | run 14, clock report |
-| clock-pin slew | 60 ps at TT | 40.6 ps at the worst pin (u_capture/fb0_wdata[11]): met | run 14, signoff clocks |
-| gate-level simulation | | both netlists pass every test from all four initial states (16 of 16) | run 14, signoff gatesim |
-| worst slack between clk_core, clk_half, clk_qtr | met | every direction met at SS and FF. The least are core to half setup at SS, +45.0 ps at u_cap_fb1's wd_in[37], and qtr to core hold at FF, +56.3 ps | run 14, slack table |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` on drc and routing alone: corner-spacing violations between the ECO's routes and held neighbours (8 drc markers, 22 in the routing check), listed in `signoff/pending`. Run 20, before the ECO edits, failed on electrical alone | run 20b, signoff |
+| period, clk_core | 889 ps at SS | setup +40.8 ps in func at SS, +189.0 at TT, +234.1 at FF, and +783.4, +789.4 and +791.9 in shift: met | run 20b, signoff slack |
+| hold, both modes | 0 ps at SS and FF | +32.2, +16.2 and +4.7 ps at SS, TT and FF in func, and +21.1, +16.2 and +4.7 in shift: met | run 20b, signoff slack |
+| electrical limits | Liberty's slew and capacitance | 0 pins over their slew or capacitance limit in either mode at SS, TT and FF: met. Run 20 had 103 pins over the 320 ps slew limit at SS on two routed nets in `u_table`, which the ECO of aee3819 split | run 20b, signoff electrical |
+| insertion delay | 350 ps for clk_core and clk_rx, 420 ps for clk_half and clk_qtr, at SS and FF | maximum 338.5, 362.6, 364.1 and 224.0 ps at SS in func (clk_core, clk_half, clk_qtr, clk_rx), 228.8, 232.1, 237.9 and 159.4 at FF: met | run 20b, clock report |
+| skew within a clock | 80 ps | 48.9, 59.8, 52.5 and 8.9 ps at SS, 43.5, 36.9, 40.9 and 8.4 at FF, the same in shift: met | run 20b, clock report |
+| crossing pairs | 80 ps, aim 40 | at SS in func, core to half 44.5 ps, half to core 33.0, core to qtr 19.6, qtr to core 56.3 (61.3 at worst in shift), at FF at most 42.1: met. 50 core to half and 174 qtr to core pairs stand over the 40 ps aim at SS in func | run 20b, clock report |
+| clock-pin slew | 60 ps at TT | 37.3 ps at the worst pin (u_table/shadow_b[4]): met | run 20b, signoff clocks |
+| gate-level simulation | | both netlists pass every test from all four initial states (16 of 16) | run 20b, signoff gatesim |
+| scan flush, divider phases | | the scan flush passes on all eight chains of the final netlist and fails, as it must, with a link cut. The divider phases pass on the RTL and the final netlist over 64 starts, with every release on a clk_qtr rising edge 14 clk_core edges after rst_n, after reset and after shift (ABALONE-DPD deliverable results), and their self-tests fail as they must | run 20b, make gatesim |
+| worst slack between clk_core, clk_half, clk_qtr | met | every direction met at SS and FF. The least are qtr to core hold at FF, +22.1 ps at u_table/table_b[189], and core to half setup at SS, +70.0 ps (ABALONE-DPD deliverable results) | run 20b, slack table |
 | latency | at most 22 clk_core cycles | 18, equal for the envelope | signoff bench |
 | correlation throughput | corr_cycles_per_sample x mac_lanes / 2 at most 210 | 377 x 1 / 2 = 188.5 | signoff bench |
-| cells | about 52,000 placed (estimate). The limit is 104,000, and synthesis may hold 1.5 times that | 130,572 synthesized (signoff size passes), 143,839 placed after routing | run 14 |
-| starting utilization | 53% | 53.2% | run 14, design statistics |
-| SLVT share | at most 35% of cells | 19.1% after routing (27,446 of 143,839) | run 14, design statistics |
-| die | | 278.272 x 140.136 um, 38,996 um2 | run 14, signoff |
-| power | | 98.5 mW at SS on the workload, 49.1 mW of it the macros' | run 14, signoff power |
-| IR drop | 2% a rail | 1.42% on VSS (8.96 mV), 1.57% on VDD (9.88 mV), worst at u_bank1: met | run 14, signoff ir |
-| coverage | 90% of lines and branches | 99.3% and 98.8% | run 14, signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | run 14, signoff mutants |
-| routing | no overflow, no DRC violation | global route overflow 0, and 0 violations from the detailed router and from sign-off's routing check | run 14 |
-| DRC, LVS | clean | signoff drc passes (84 of 420 windows), signoff lvs passes | run 14 |
-| antenna | | not judged, since the kit has no antenna rules (signoff antenna N/A) | run 14 |
+| cells | about 52,000 placed (estimate). The limit is 104,000, and synthesis may hold 1.5 times that | 133,866 synthesized (signoff size passes), 140,080 placed after routing | run 20b, signoff |
+| starting utilization | 53% | 53.9% as the flow counts it (50.2% of the core free of macros and halos), 55.9% placed | run 20b, design statistics |
+| SLVT share | at most 35% of cells | 25.9% after routing (36,217 of 140,080) | run 20b, design statistics |
+| die | 38,600 to 39,400 um2 (goal) | 279.157 x 140.579 um, 39,244 um2: met | run 20b, signoff goals |
+| power | | 99.0 mW at SS on the workload, 49.1 mW of it the macros' | run 20b, signoff power |
+| IR drop | 2% a rail | 1.62% on VDD (10.2 mV), 1.49% on VSS (9.41 mV), worst at u_bank1: met | run 20b, signoff ir |
+| coverage | 90% of lines and branches | 99.3% and 98.8% | run 20b, signoff coverage |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | run 20b, signoff mutants |
+| routing | no overflow, no DRC violation | global route overflow 0 and 0 violations from the detailed router (run 20, which passed sign-off's routing check). After the ECO, sign-off's routing check finds 22 corner-spacing violations, 3 on M2, 18 on M3 and 1 on M6, each at a net that the ECO routed, while the ECO's router reported 0: missed | run 20b, signoff routing |
+| DRC, LVS | clean | drc fails on 2 rules, M2.S.6 (2 markers) and M3.S.6 (6), all at the ECO's routed nets, in the 84 of 420 windows that the deck ran on; run 20 passed drc. LVS passes | run 20b, signoff |
+| antenna | | not judged, since the kit has no antenna rules (signoff antenna N/A) | run 20b |
+| detailed-routing memory | under 36 GB (aim) | 43.9 GB at 12 threads: missed | run 20 |
+
+Worst slack between the clocks in functional mode, in ps, from `make
+slack-table` on run 20b's final database (ABALONE-DPD deliverable results):
+
+| direction | SS setup | SS hold | FF setup | FF hold |
+|---|---|---|---|---|
+| clk_core to clk_half | +70.0 | +141.6 | +448.7 | +60.1 |
+| clk_half to clk_core | +305.9 | +145.2 | +547.6 | +60.9 |
+| clk_core to clk_qtr | +511.8 | +146.7 | +692.1 | +62.4 |
+| clk_qtr to clk_core | +324.4 | +65.5 | +591.2 | +22.1 |
+| clk_half to clk_qtr | +1,016.7 | +134.0 | +1,252.1 | +58.5 |
+| clk_qtr to clk_half | +819.8 | +179.6 | +1,232.6 | +68.9 |
+
+Divider phases, from `make gatesim` on the RTL and on run 20b's final
+netlist over 64 power-up states each: in all 448 releases on each, the
+domains leave reset on the clk_core rising edge 14 edges after rst_n rises,
+which is a clk_qtr rising edge, after reset and after scan shift. From there
+clk_half rises on every second clk_core rising edge and clk_qtr on every
+fourth.
 
 ## State
 
-The block is not signed off. The figures above come from run 14 (commit
-110e2f6) and run 14e (commit 6ef8586). The drop at the banks and clock-pin
-slew have been met since run 12a, setup in func at SS and the divider clear
-at power-up since run 14, and hold at FF since run 14e, through the ECO. On
-run 14e's database only slack and routing were run. Our own clock report misses
-insertion, skew and the crossing pairs at SS in run 14, and its four rows stand
-in `signoff/pending`.
+The block is not signed off. Run 20b, the closing build, ends `SIGNOFF FAIL`
+on two checks, drc and routing, for one cause: corner-to-corner spacing
+between nets that the ECO routed and neighbours that it held. The drc deck
+found 8 markers (rules M2.S.6 and M3.S.6, 20 nm) and the routing check 22
+violations, on M2, M3 and M6. Every other check of the whole `signoff run`
+passes, and so does every script of `make signoff`. Their five rows stand in
+`signoff/pending`. Run 20, the same build before its ECO stage was run
+again, passed drc and failed electrical alone, on 103 pins over the slew
+limit, which run 20b's ECO cleared.
 
-Runs 15 to 17 build the clock rework and the prefix adders, and run 17 meets
-every row of the clock report after the tree, with estimated wires. Run 18,
-the closing build from a clean clone of 83a8f99, reproduced run 17 to global
-route, and its detailed route was stopped with about 1,100 violations left,
-1,096 of them Rect Only on the clock trunks' double-width wires, which M4 and
-M5 do not allow (the record of run 18). Since 284b9f6 the trunk rule doubles
-only the spacing. Run 19 routed run 18's tree with it, and its first two
-detailed passes left 32,760 and 4,727 violations (run 18: 39,851 and 8,146)
-before it was stopped in the third. None of these builds has been signed off, and the next closing build
-from a clean clone decides routing, the clock report and sign-off. The whole state, with the RTL's changes since
-RTL freeze, is in the ABALONE-DPD open items (State).
+The ECO's cells step routes its nets in a cut-down copy of the block, where
+every other net in the window is held as a special net. The router checks
+the LEF's corner spacing against its own nets but did not keep it against
+those held shapes, and reported 0 violations. This is the first open item.
+
+Run 20b's figures above come from the RTL of eeb710c, the stages of 284b9f6
+to detailed routing and the ECO of aee3819. Those stages were built across
+runs 18 to 20b in one clean clone, from an empty `build/` at 83a8f99
+(synthesis to the pads stage), at 284b9f6 (global and detailed routing) and
+at aee3819 (the ECO onward). Each stage's stamp is the hash of its inputs'
+content, so each run kept the stages whose inputs had not changed. One `make
+signoff` from a clean checkout of a single commit has not been run on these
+stages. The main line's flow files differ from aee3819's in comments only,
+and bb442b5 brings aee3819's ECO to it.
+
+Since run 14, the clock rework of runs 15 to 17 met insertion, skew and the
+crossing pairs after routing (run 20), the trunk rule of 284b9f6 let the
+detailed router converge (0 violations in 7 passes), and setup at SS rose
+from +10.1 to +40.8 ps. The record of runs 20 and 20b gives the runs, and the
+ABALONE-DPD open items the state in full.
 
 Open items, each with the place of its detail:
 
-- Insertion, skew and the crossing pairs missed at SS in run 14. The divided
-  trees by script are still to be judged after routing (open items, Clock
-  trees, and the record of run 15).
-- Hold at FF is met by +0.2 ps only through the ECO's cell step (the record of
-  run 14e).
-- Setup in func at SS has +10.1 ps, at the ECO's 10 ps aim, and the vt step's
-  tree-buffer swaps have not acted in a run of the flow (open items, Setup
-  margin).
-- The block has 2.5 times the plan's cell count (open items, Size).
-- Detailed routing needs up to 44 GB of the machine's 47 GB, 42.9 GB in run
-  18 and 44.2 GB in run 19, against the 36 aimed at (open items, Detailed
-  routing).
-- The AXI4-Lite master's launch edge was corrected in the interface to the
-  clk_half edge that the 890 ps budgets assume (design review, R26).
-- The ECO's cell step routes in a cut-down copy of the block, and its sizing
-  has run on a scratch copy only (the record of run 14e).
+- The ECO's routes break corner spacing against the neighbours it holds: 8
+  markers in run 20b's drc and 22 violations in its routing check (open
+  items, ECO routes).
+- No `make signoff` from a clean checkout of one commit has been run on the
+  closing stages.
+- Detailed routing needs 43.9 GB at 12 threads, against the 36 GB aimed at
+  (open items, Detailed routing).
+- 50 core to half and 174 qtr to core crossing pairs stand over the 40 ps aim
+  at SS, inside the 80 ps target (open items, Clock trees).
+- Hold at FF has +4.7 ps. The flow's hold repair loads both corners in one
+  session, which may add buffers for misses that sign-off does not see (open
+  items, Hold at FF).
+- The ECO's split buffers go into the nearest run of fill, a few um from
+  their loads' centre where the region is full (the record of runs 20 and
+  20b).
+- The block has 2.7 times the plan's cell count (open items, Size).
 - The correlation budget is measured at LANES 1 only (open items, Correlation
   budget).
 - Signoff's mutants keep the divider's remainder bit 48, which no input
@@ -107,6 +141,16 @@ Open items, each with the place of its detail:
   of the hand-off views).
 - Shift mode holds the scan flops' SE pins at 1, and the final stage draws
   lost wire ends into the GDS (open items, Shift-mode clocks and GDS stream).
+
+## Release 1.0
+
+Release 1.0 has not been made, since the block is not signed off. Its run is
+one `make signoff` from a clean checkout at the release commit, then `make
+handoff` on its database. As a trial, `make handoff` and `make
+handoff-check` ran on run 20b's final database and passed, and their files
+and sizes are in the record of the hand-off views. The two deliverable
+results, the worst-slack table and the divider phases, are taken from run
+20b in the ABALONE-DPD deliverable results.
 
 ## Tools
 
@@ -140,7 +184,8 @@ CI (`.ci/run`, which runs `make ci`) starts the function checks in the
 background and runs the flow beside them, in its own variant, so that its
 database never stands in for the full flow's. `build/ci/times.log` gets each
 step's time. A clean clone of 3e8ebae passed in 15.3 minutes at the
-Makefile's 8 flow threads and 8 signoff jobs. How CI is arranged and what it
+Makefile's 8 flow threads and 8 signoff jobs, and one of bb442b5 in 15.1
+minutes beside a sign-off run, at low priority. How CI is arranged and what it
 takes are in the record of CI time.
 
 ## Layout of the repository
