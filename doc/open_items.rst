@@ -110,8 +110,8 @@ nets in a cut-down copy of the block, a window around them with every other
 wire held as a fixed shape, and writes the routes back (the record of run
 14e). Since bb442b5 it also splits nets with a pin over its slew or
 capacitance limit. Each split buffer goes into the nearest run of fill, since
-the legalizer holds every other cell, so in a full region it can stand a few
-um from its loads' centre. Sizing for setup has only run on a scratch copy,
+the legalizer holds every other cell, so in a full region it can stand away
+from its loads' centre (the distance was not measured). Sizing for setup has only run on a scratch copy,
 and the second route, with the nets that cross an edited cell opened too, has
 not been needed yet.
 

@@ -91,9 +91,9 @@ again, passed drc and failed electrical alone, on 103 pins over the slew
 limit, which run 20b's ECO cleared.
 
 The ECO's cells step routes its nets in a cut-down copy of the block, where
-every other net in the window is held as a special net. The router checks
-the LEF's corner spacing against its own nets but did not keep it against
-those held shapes, and reported 0 violations. This is the first open item.
+every other net in the window is held as a special net. The router reported
+0 violations there, so it did not hold its routes to the LEF's corner spacing
+against those shapes. This is the first open item.
 
 Run 20b's figures above come from the RTL of eeb710c, the stages of 284b9f6
 to detailed routing and the ECO of aee3819. Those stages were built across
@@ -125,9 +125,9 @@ Open items, each with the place of its detail:
 - Hold at FF has +4.7 ps. The flow's hold repair loads both corners in one
   session, which may add buffers for misses that sign-off does not see (open
   items, Hold at FF).
-- The ECO's split buffers go into the nearest run of fill, a few um from
-  their loads' centre where the region is full (the record of runs 20 and
-  20b).
+- The ECO's split buffers go into the nearest run of fill, which can stand
+  away from their loads' centre where the region is full. The distance was
+  not measured (the record of runs 20 and 20b).
 - The block has 2.7 times the plan's cell count (open items, Size).
 - The correlation budget is measured at LANES 1 only (open items, Correlation
   budget).
