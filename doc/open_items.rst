@@ -134,7 +134,14 @@ held shapes while it reported 0 violations. How the router treats special
 nets' shapes for that rule was not traced. A fix must either hold the
 neighbours so that the router keeps the rule against them, or route the
 neighbours near each edited net again with it, and it must be judged by
-signoff drc on windows that cover the ECO's nets.
+signoff drc on windows that cover the ECO's nets. The other way is to leave
+the ECO nothing to split. The flow's repairs before detailed routing left
+the two nets as they were, so on those repairs' estimates they were within
+their limits, and they broke them only as routed. Run 20's final
+database has 827 signal nets with more than 32 loads and 56 with more than
+64. A fanout limit alone would buffer hundreds of nets for two, so the
+repair before detailed routing would have to read routed-like parasitics for
+such nets.
 
 Detailed routing
 ~~~~~~~~~~~~~~~~
