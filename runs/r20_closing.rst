@@ -274,5 +274,12 @@ IR drop, worst rail            1.57%                  1.62%
 die                            38,996 um2             39,244 um2
 ============================== ====================== ======================
 
+``make signoff`` itself then ran every step after the sign-off run in turn,
+and ended ``signoff steps failed: signoff-run``: the clock report, slack
+table, design statistics, gatesim, the four-state check, the divider proof
+and coverage passed, as they did in run 20's ``make signoff``. Run 20's
+``make signoff`` took 4 h 43 min from detailed routing on, and run 20b's
+2 h 36 min from the ECO on, by ``/usr/bin/time``.
+
 Not run: one ``make signoff`` from a clean checkout of one commit on these
 stages, and a DRC of the windows that the deck's sampling left out.
