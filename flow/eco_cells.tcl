@@ -100,24 +100,14 @@ proc split_groups {loads count} {
         [split_groups [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
-proc group_centre {group} {
-    set x 0.0
-    set y 0.0
-    foreach load $group {
-        set x [expr {$x + [lindex $load 1]}]
-        set y [expr {$y + [lindex $load 2]}]
-    }
-    return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
-}
-
-# The next wider master of MASTER's family (same function, drive flavour,
-# threshold voltage and pins) that DONT_USE_CELLS allows, or "" if none
-proc wider_master {master} {
+# The wider masters of MASTER's family (same function, drive flavour,
+# threshold voltage and pins) that DONT_USE_CELLS allows, in library order
+proc wider_masters {master} {
     if {![regexp {^(.*)x([0-9p]+)(f?)_ASAP7_75t_(L|R|SL)$} [$master getName] -> family drive flavor vt]} {
-        return ""
+        return {}
     }
     set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
-    set best ""
+    set wider {}
     foreach lib [[ord::get_db] getLibs] {
         foreach other [$lib getMasters] {
             set name [$other getName]
@@ -130,10 +120,20 @@ proc wider_master {master} {
                     set barred 1
                 }
             }
-            if {$barred} continue
-            if {$best eq "" || [$other getWidth] < [$best getWidth]} {
-                set best $other
+            if {!$barred} {
+                lappend wider $other
             }
+        }
+    }
+    return $wider
+}
+
+# the narrowest of them, or "" if none
+proc wider_master {master} {
+    set best ""
+    foreach other [wider_masters $master] {
+        if {$best eq "" || [$other getWidth] < [$best getWidth]} {
+            set best $other
         }
     }
     return [expr {$best eq "" ? "" : [$best getName]}]
@@ -238,31 +238,17 @@ if {$corner eq "slow"} {
             if {$slack >= $setup_aim} break
             set master [$inst getMaster]
             if {[$inst isDoNotTouch] || [$master isBlock] || [$inst findITerm CLK] ne "NULL" ||
-                [lsearch -exact [dict values $buffers] $inst] >= 0 ||
-                ![regexp {^(.*)x([0-9p]+)(f?)_ASAP7_75t_(L|R|SL)$} [$master getName] -> family drive flavor vt]} continue
+                [lsearch -exact [dict values $buffers] $inst] >= 0} continue
             set original [$master getName]
-            set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
             set best $original
             set best_slack $slack
-            foreach lib [[ord::get_db] getLibs] {
-                foreach other [$lib getMasters] {
-                    set name [$other getName]
-                    if {$name eq $original || ![regexp "^${family}x(\[0-9p\]+)${flavor}_ASAP7_75t_${vt}\$" $name] ||
-                        [$other getWidth] <= [$master getWidth] ||
-                        [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} continue
-                    set barred 0
-                    foreach pattern $::env(DONT_USE_CELLS) {
-                        if {[string match $pattern $name]} {
-                            set barred 1
-                        }
-                    }
-                    if {$barred} continue
-                    replace_cell [$inst getName] $name
-                    set trial [pin_slack $pin_name max]
-                    if {$trial > $best_slack + 0.1} {
-                        set best $name
-                        set best_slack $trial
-                    }
+            foreach other [wider_masters $master] {
+                set name [$other getName]
+                replace_cell [$inst getName] $name
+                set trial [pin_slack $pin_name max]
+                if {$trial > $best_slack + 0.1} {
+                    set best $name
+                    set best_slack $trial
                 }
             }
             replace_cell [$inst getName] $best

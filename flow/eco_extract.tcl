@@ -70,6 +70,17 @@ proc eco_write_edits {file edits} {
     close $handle
 }
 
+# The centre of GROUP, a list of {NAME X Y}
+proc group_centre {group} {
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+    }
+    return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
 # The origin (dbu) of the run of fill cells nearest to X Y in which a cell of
 # WIDTH fits with the detailed placement padding on both sides. Each run is
 # given out once a session. A split buffer goes there rather than at the
@@ -164,16 +175,8 @@ proc eco_make_edit {edit index} {
                 }
                 lappend loads $load
             }
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach load $loads {
-                lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-            }
-            set count [llength $loads]
-            lassign [eco_free_spot [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
-                [[[ord::get_db] findMaster $master] getWidth]] x y
+            lassign [group_centre [lmap load $loads {list $load {*}[[[sta::sta_to_db_pin $load] getInst] getLocation]}]] x y
+            lassign [eco_free_spot $x $y [[[ord::get_db] findMaster $master] getWidth]] x y
             insert_buffer -buffer_cell $master -load_pins $loads \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                 -buffer_name eco_split_$index -net_name eco_split_net_$index
