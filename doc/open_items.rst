@@ -111,7 +111,11 @@ wire held as a fixed shape, and writes the routes back (the record of run
 14e). Since bb442b5 it also splits nets with a pin over its slew or
 capacitance limit. Each split buffer goes into the nearest run of fill, since
 the legalizer holds every other cell, so in a full region it can stand away
-from its loads' centre (the distance was not measured). Sizing for setup has only run on a scratch copy,
+from its loads' centre (the distance was not measured). When setup sizing and the slew step act in the same session, the slew step
+stops with EST-0104 (inconsistent parasitics state): so it did after 189
+sizes in a trial on run 20's ECO database with the setup trigger raised to
+60 ps. In runs 20 and 20b sizing had nothing to do. Sizing for setup has only
+run on a scratch copy,
 and the second route, with the nets that cross an edited cell opened too, has
 not been needed yet.
 

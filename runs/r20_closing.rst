@@ -13,7 +13,13 @@ differ in comments only (3e8ebae).
 
 Run 20b repeats run 20 from its ECO stage, in a copy of its build folder, with
 the ECO of commit aee3819: 284b9f6 with the cells step's slew and capacitance
-repair, which bb442b5 brings to the main line with the same commands.
+repair, which bb442b5 brings to the main line with the same commands. On
+the main line f0aa60d later shares one search for wider cells between the
+setup sizing and the slew step. Its slow func session on run 20's ECO
+database gave run 20b's 6 edits byte for byte. With the setup trigger raised
+to 60 ps it also made the same 189 sizes as the code before. In that trial,
+both versions then stopped in the slew step with EST-0104 (inconsistent
+parasitics state), after the 189 resizes.
 
 Detailed routing
 ----------------

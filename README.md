@@ -102,8 +102,10 @@ runs 18 to 20b in one clean clone, from an empty `build/` at 83a8f99
 at aee3819 (the ECO onward). Each stage's stamp is the hash of its inputs'
 content, so each run kept the stages whose inputs had not changed. One `make
 signoff` from a clean checkout of a single commit has not been run on these
-stages. The main line's flow files differ from aee3819's in comments only,
-and bb442b5 brings aee3819's ECO to it.
+stages. The main line's flow files differ from aee3819's in comments, and in
+the ECO's cells step by f0aa60d, which shares one search for wider cells and
+gave run 20b's edits byte for byte on run 20's database. bb442b5 brings
+aee3819's ECO to the main line.
 
 Since run 14, the clock rework of runs 15 to 17 met insertion, skew and the
 crossing pairs after routing (run 20), the trunk rule of 284b9f6 let the
@@ -125,6 +127,9 @@ Open items, each with the place of its detail:
 - Hold at FF has +4.7 ps. The flow's hold repair loads both corners in one
   session, which may add buffers for misses that sign-off does not see (open
   items, Hold at FF).
+- The ECO's slew step stops with EST-0104 when setup sizing has resized
+  cells in the same session, seen only in a trial with the setup trigger
+  raised (open items, Hold at FF).
 - The ECO's split buffers go into the nearest run of fill, which can stand
   away from their loads' centre where the region is full. The distance was
   not measured (the record of runs 20 and 20b).
