@@ -51,10 +51,11 @@ gatesim: final
 	NETLIST=$(FINAL_NETLIST) bash scripts/divider_phase.sh netlist
 
 # whole sign-off
-# Every step runs even when one before it fails, and the target fails at the
-# end if any of them failed.
+# The sign-off run goes in the background, with its output in
+# build/signoff-run.log, while our own steps run one after another beside it;
+# none of them reads what the sign-off run writes. Every step runs even when
+# one before it fails, and the target fails at the end if any of them failed.
 SIGNOFF_STEPS = \
-    signoff-run \
     clock-report \
     slack-table \
     design-stats \
@@ -62,11 +63,18 @@ SIGNOFF_STEPS = \
     xcheck \
     divider-proof \
     coverage
+SIGNOFF_RUN_LOG = build/signoff-run.log
 signoff: final
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	@rm -f $(SIGNOFF_RUN_LOG) $(SIGNOFF_RUN_LOG).rc; \
+	echo "== signoff-run, in the background, into $(SIGNOFF_RUN_LOG)"; \
+	($(MAKE) --no-print-directory signoff-run > $(SIGNOFF_RUN_LOG) 2>&1; echo $$? > $(SIGNOFF_RUN_LOG).rc) & \
+	failed=""; for step in $(SIGNOFF_STEPS); do \
 	    echo "== $$step"; \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	wait; \
+	echo "== signoff-run"; cat $(SIGNOFF_RUN_LOG); \
+	test "$$(cat $(SIGNOFF_RUN_LOG).rc 2>/dev/null)" = 0 || failed=" signoff-run$$failed"; \
 	if [ -n "$$failed" ]; then echo "signoff steps failed:$$failed"; exit 1; fi; \
 	echo "signoff steps all passed"
 

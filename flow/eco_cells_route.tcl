@@ -139,10 +139,16 @@ foreach net [$block getNets] {
     }
     odb::dbWire_destroy [$net getWire]
     set swire [odb::dbSWire_create $net ROUTED]
+    # The router reads a special wire of shape NONE as a path along the box
+    # and extends both of its ends by half the width, so a held wire would
+    # reach 9 nm past its real end on M2 and M3. Run 20b's routes, made against
+    # those longer ends, broke the 20 nm corner spacing to the real ones 22
+    # times. Any other shape type is read with its ends cut at the box, so the
+    # router sees each wire as it is.
     foreach shape $shapes {
         if {[llength $shape] == 5} {
             lassign $shape layer sx1 sy1 sx2 sy2
-            odb::dbSBox_create $swire [$tech findLayer $layer] $sx1 $sy1 $sx2 $sy2 NONE
+            odb::dbSBox_create $swire [$tech findLayer $layer] $sx1 $sy1 $sx2 $sy2 COREWIRE
         } else {
             lassign $shape via x y
             odb::dbSBox_create $swire $via $x $y NONE

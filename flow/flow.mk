@@ -50,7 +50,8 @@ ROUTE_INPUTS = cat $(FLOW_STAMPS)/grt; \
     echo 'ROUTE_THREADS=$(ROUTE_THREADS)'
 ECO_INPUTS = cat $(FLOW_STAMPS)/route $(FLOW_DIR)/eco_vt.tcl $(FLOW_DIR)/eco_vt_apply.tcl \
     $(FLOW_DIR)/eco_vt_guard.tcl $(FLOW_DIR)/eco_cells.tcl $(FLOW_DIR)/eco_cells_apply.tcl \
-    $(FLOW_DIR)/eco_cells_route.tcl $(FLOW_DIR)/eco_cells_splice.tcl $(FLOW_DIR)/eco_cells_check.tcl \
+    $(FLOW_DIR)/eco_cells_route.tcl $(FLOW_DIR)/eco_cells_splice.tcl $(FLOW_DIR)/eco_cells_drc.tcl \
+    $(FLOW_DIR)/eco_cells_check.tcl \
     $(FLOW_DIR)/eco_session.tcl $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/supplies.tcl; \
     sed -n '/^eco:/,/^final:/p' $(FLOW_DIR)/flow.mk; \
     echo 'ECO_STEPS=$(ECO_STEPS)'
@@ -179,12 +180,14 @@ eco: route
 # (a wider driver where the net has fewer loads). The edits go onto the
 # unextracted database, where only the new and resized cells are legalized, fill
 # goes back around them and their nets are routed globally. Those nets are then
-# routed in a cut-down copy of the block with every other wire held, and the
-# routes are written into the database. Where the router leaves violations, the
-# route is made again with the nets that cross an edited cell on M1 or M2 routed
-# too. The check extracts the result and fails, in any mode or corner, on a
-# routing violation, a pin over its slew or capacitance limit, or an edited pin
-# that still misses.
+# routed in a cut-down copy of the block with every other wire held, the
+# routes are written into the database, and the detailed router's checker
+# looks at them there among their real neighbours (eco_cells_drc.tcl). Where
+# the router leaves violations or the checker finds a marker at the ECO's nets
+# or cells, the route is made again with the nets that cross an edited cell on
+# M1 or M2 routed too. The check extracts the result and fails, in any mode or
+# corner, on a routing violation, a pin over its slew or capacitance limit, or
+# an edited pin that still misses.
 ECO_STEPS ?= vt cells
 ECO_SPEF = $(if $(filter vt,$(ECO_STEPS)),5_5_eco_vt.spef,5_7_eco_cells_before.spef)
 ECO_PASSES = fast:func fast:shift slow:func slow:shift
@@ -231,11 +234,18 @@ ECO_COMMANDS = rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_5_eco_vt.odb 
                     ABALONE_ECO_DRC=5_7_eco_cells_drc.rpt ABALONE_ECO_RELEASE=$$release; \
                  $(FLOW_TCL) $(FLOW_DIR)/eco_cells_route.tcl) 2>&1 | tee $$log; \
                 test -f $(FLOW_RESULTS)/5_7_eco_cells_route.def || exit 1; \
-                grep -q '^eco_cells_route: the router leaves 0 violations' $$log && break; \
+                grep -q '^eco_cells_route: the router leaves 0 violations' $$log || continue; \
+                (export ABALONE_ECO_IN=5_7_eco_cells_placed.odb ABALONE_ECO_OUT=5_7_eco_cells.odb \
+                    ABALONE_ECO_DEF=5_7_eco_cells_route.def; \
+                 $(FLOW_TCL) $(FLOW_DIR)/eco_cells_splice.tcl) 2>&1 | tee $(FLOW_LOGS)/5_7_eco_cells_splice_$$release.log; \
+                test -f $(FLOW_RESULTS)/5_7_eco_cells.odb || exit 1; \
+                log=$(FLOW_LOGS)/5_7_eco_cells_drc_$$release.log; \
+                (export ABALONE_ECO_IN=5_7_eco_cells.odb ABALONE_ECO_NETS=5_7_eco_cells.nets \
+                    ABALONE_ECO_EDITS=5_7_eco_cells.edits ABALONE_ECO_WINDOW_DRC=5_7_eco_cells_window_drc_$$release.rpt; \
+                 $(FLOW_TCL) $(FLOW_DIR)/eco_cells_drc.tcl) 2>&1 | tee $$log; \
+                grep -q '^eco_cells_drc: passed' $$log && break; \
+                rm -f $(FLOW_RESULTS)/5_7_eco_cells.odb; \
             done; \
-            (export ABALONE_ECO_IN=5_7_eco_cells_placed.odb ABALONE_ECO_OUT=5_7_eco_cells.odb \
-                ABALONE_ECO_DEF=5_7_eco_cells_route.def; \
-             $(FLOW_TCL) $(FLOW_DIR)/eco_cells_splice.tcl) 2>&1 | tee $(FLOW_LOGS)/5_7_eco_cells_splice.log; \
             test -f $(FLOW_RESULTS)/5_7_eco_cells.odb || exit 1; \
             for pass in slow:func $(filter-out slow:func,$(ECO_PASSES)); do \
                 log=$(FLOW_LOGS)/5_7_eco_check_$${pass%:*}_$${pass#*:}.log; \
