@@ -1,13 +1,9 @@
-# Cell ECO: design-rule check of the spliced routes in the whole block
+# Cell ECO: the router's checker on the spliced routes
 #
-# The cut-down copy in which eco_cells_route.tcl routes holds the other nets
-# as fixed shapes, so the router's own count says nothing of spacing to the
-# real neighbours. This session checks the spliced database itself with the
-# detailed router's checker, over the routed nets' wires widened by 2 um, and
-# fails on any marker that names one of those nets or the cells that the
-# edits placed or sized. Markers of other nets in the window are counted but
-# do not fail the check: the ECO did not touch those nets, which were checked
-# before it.
+# The router's own count comes from the cut-down copy, where the other nets
+# are held as fixed shapes, so we check the routes again here among their real
+# neighbours. Only markers at the ECO's nets or its new and resized cells fail
+# the check, since the nets it did not touch were checked before it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABALONE_ECO_IN)
