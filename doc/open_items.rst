@@ -109,43 +109,17 @@ extraction and edits the database without extracting it. It routes the open
 nets in a cut-down copy of the block, a window around them with every other
 wire held as a fixed shape, and writes the routes back (the record of run
 14e). Since bb442b5 it also splits nets with a pin over its slew or
-capacitance limit. Each split buffer goes into the nearest run of fill, since
-the legalizer holds every other cell, so in a full region it can stand away
-from its loads' centre (the distance was not measured). When setup sizing and the slew step act in the same session, the slew step
-stops with EST-0104 (inconsistent parasitics state): so it did after 189
-sizes in a trial on run 20's ECO database with the setup trigger raised to
-60 ps. In runs 20 and 20b sizing had nothing to do. Sizing for setup has only
-run on a scratch copy,
-and the second route, with the nets that cross an edited cell opened too, has
-not been needed yet.
-
-ECO routes
-~~~~~~~~~~
-
-Run 20b's drc found 8 corner-to-corner spacing markers (2 of M2.S.6, 6 of
-M3.S.6, 20 nm) in its sampled windows, all inside the ECO's routing window,
-and its routing check 22 corner-spacing violations (3 on M2, 18 on M3, 1 on
-M6), each naming a net that the ECO routed.
-Each drc marker lies between a net that the cells step routed (``u_table/net16426``,
-``u_table/net16430``, ``u_table/net24923``, ``net20725`` or the first split
-buffer's net) and a neighbour that it held, found by their wires in the final
-DEF. Run 20,
-before the ECO edits, had none in the same windows. The step routes in a
-cut-down copy of the block, where the nets in the window are held as special
-nets with the same shapes. The LEF gives M2 and M3 a corner spacing of 0.02
-um (``LEF58_CORNERSPACING``), and the router left these corners against the
-held shapes while it reported 0 violations. How the router treats special
-nets' shapes for that rule was not traced. A fix must either hold the
-neighbours so that the router keeps the rule against them, or route the
-neighbours near each edited net again with it, and it must be judged by
-signoff drc on windows that cover the ECO's nets. The other way is to leave
-the ECO nothing to split. The flow's repairs before detailed routing left
-the two nets as they were, so on those repairs' estimates they were within
-their limits, and they broke them only as routed. Run 20's final
-database has 827 signal nets with more than 32 loads and 56 with more than
-64. A fanout limit alone would buffer hundreds of nets for two, so the
-repair before detailed routing would have to read routed-like parasitics for
-such nets.
+capacitance limit. Since 9ebde95 the held wires keep their real ends, and the
+router's checker looks at the spliced routes among their real neighbours
+(the record of run 20c). Each split buffer goes into the nearest run of fill,
+since the legalizer holds every other cell, so in a full region it can stand
+away from its loads' centre (the distance was not measured). When setup
+sizing and the slew step act in the same session, the slew step stops with
+EST-0104 (inconsistent parasitics state). It did so after 189 sizes in a
+trial on run 20's ECO database with the setup trigger raised to 60 ps. In
+runs 20 to 20c sizing had nothing to do. Sizing for setup has only run on a
+scratch copy, and the second route, with the nets that cross an edited cell
+opened too, has not been needed yet.
 
 Detailed routing
 ~~~~~~~~~~~~~~~~

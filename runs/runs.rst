@@ -36,6 +36,7 @@ run   stage      commit       WNS       TNS        hold WNS  overflow   DRC     
 19    det. route 284b9f6      +19.9     \-         repaired  0          stopped   \-           r18_closing_attempt
 20    sign-off   284b9f6      +40.8     0          +4.7      0          0         18,160       r20_closing
 20b   sign-off   aee3819      +40.8     0          +4.7      0          22        18,161       r20_closing
+20c   sign-off   3418551      +40.8     0          +4.7      0          0         \-           r20c_eco_spacing
 ===== ========== ============ ========= ========== ========= ========== ========= ============ ======================
 
 Run 1a is LANES 1 and run 1b LANES 2, on the RTL of the working tree after
@@ -155,3 +156,8 @@ in the same way. It cleared electrical and ended ``SIGNOFF FAIL`` on drc and
 routing: its DRC count is the 22 corner-spacing violations of sign-off's
 routing check (and 8 drc markers), all at nets that the ECO routed.
 
+Run 20c repeats run 20b from its ECO stage with the ECO files of 9ebde95,
+whose held wires keep their real ends. Its slack is sign-off's, and its DRC
+count is the ECO router's and sign-off's drc and routing checks, which
+passed. The sign-off run was stopped before its rtl and summary checks, so
+the run has no verdict and no area figure.
