@@ -1,7 +1,7 @@
 ABALONE-DPD integration notes
 =============================
 
-``abalone_dpd`` is one flat ASAP7 block of 279.157 um by 140.579 um (run 20b),
+``abalone_dpd`` is one flat ASAP7 block of 279.157 um by 140.579 um (run 21),
 with nine SRAM macros, one VDD and VSS pair, two functional clock inputs and a
 scan clock. Samples enter on the north edge and leave on the south edge, and
 a 129-bit receive bus crosses it from the west edge to the east edge along the
@@ -10,11 +10,9 @@ connect, clock, power and test the block. The ports, registers and their
 behaviour are specified in the ABALONE-DPD interface, and the reasons behind
 the floorplan and the clocks in the ABALONE-DPD specification.
 
-The block is not signed off: run 20b, the closing build, passes every check
-of the sign-off run but drc and routing, which find corner-spacing
-violations at the nets that its ECO routed (ABALONE-DPD open items, ECO
-routes). Figures come from run 20b, and from run 20, the same build before
-its ECO edits, where a figure is named so. Both are recorded in ``runs/``.
+The block is signed off: run 21, the release run of release 1.0, ended
+``SIGNOFF PASS``. Figures come from run 21 unless another run is named, and
+the runs are recorded in ``runs/``.
 
 Placement
 ---------
@@ -22,7 +20,7 @@ Placement
 The pins are placed for the block in R0, with the transmit source to the
 north, the DAC and the observation receiver to the south, and the receive
 chain's two neighbours to the west and the east. Positions below are in um
-from the die's south-west corner, in run 20b's final database.
+from the die's south-west corner, in run 21's final database.
 
 The real-time path fills the west of the die, and the nine macros stand east
 of it with a 2 um halo each. In each pair below the first instance is the
@@ -55,7 +53,7 @@ them over M4 and M6, so each pin's position must be taken from the abstract.
      - ports
      - dir
      - layer
-     - position (um, run 20b)
+     - position (um, run 21)
      - clock
      - budget outside
    * - north
@@ -165,7 +163,7 @@ Clock latency
 The table gives the late arrival at the register and macro clock pins,
 counted from the clock's own port, for each clock that a port is timed
 against. Arrivals are min / mean / max in ps, from the block's clock report on
-run 20b's routed and extracted database. No TT figure was measured, because
+run 21's routed and extracted database. No TT figure was measured, because
 the clock report runs at SS and FF only.
 
 .. list-table::
@@ -173,11 +171,11 @@ the clock report runs at SS and FF only.
    :widths: 28 24 24
 
    * - clock, from its port
-     - run 20b, SS
-     - run 20b, FF
+     - run 21, SS
+     - run 21, FF
    * - clk_core, from ``clk_core``
-     - 289.7 / 306.2 / 338.5
-     - 185.3 / 200.1 / 228.8
+     - 289.7 / 306.1 / 338.3
+     - 185.3 / 200.1 / 228.6
    * - clk_half, from ``clk_core``
      - 302.8 / 325.2 / 362.6
      - 195.2 / 206.8 / 232.1
@@ -188,25 +186,25 @@ the clock report runs at SS and FF only.
      - 215.1 / 219.6 / 224.0
      - 151.0 / 155.2 / 159.4
    * - all registers, from ``scan_clk`` (shift)
-     - 411.9 / 492.0 / 543.6
+     - 411.9 / 491.9 / 543.6
      - 291.9 / 326.9 / 361.6
 
 The mean is the figure that the top must balance. The logic outside that
 exchanges data with a port must be clocked at the moment the port's clock
 reaches the block's pin plus the block's mean latency for that clock, at
-every corner. For example, at SS in run 20b, a register outside that drives
-``tx_i`` is clocked 306.2 ps after clk_core reaches the block's pin, and it
+every corner. For example, at SS in run 21, a register outside that drives
+``tx_i`` is clocked 306.1 ps after clk_core reaches the block's pin, and it
 then has 400 ps for its clock-to-output and its wire. The same register at FF
 is clocked 200.1 ps after the pin, so the top's own tree must track the
 block's latency from one corner to the other, not only match it at one.
 
 Note that the AXI4-Lite master is clocked by clk_core but balanced against
-clk_half, whose registers stand 19.0 ps later than clk_core's at SS in run
-20b (325.2 against 306.2 ps) and 6.7 ps later at FF. The receive neighbours
+clk_half, whose registers stand 19.1 ps later than clk_core's at SS in run
+21 (325.2 against 306.1 ps) and 6.7 ps later at FF. The receive neighbours
 balance against clk_rx alone.
 
 Insertion delay, skew and the crossing pairs meet their targets at SS and FF
-in both modes in run 20b (ABALONE-DPD specification, Clock trees). They are
+in both modes in run 21 (ABALONE-DPD specification, Clock trees). They are
 the block's own targets and do not change the budgets above.
 
 half_phase and the AXI4-Lite master
@@ -225,7 +223,7 @@ itself, which presents the same values to each clk_half edge.
 half_phase is driven from a copy of the dividers on the clk_core tree and is
 timed like the DAC outputs (490 ps on clk_core). It is correct from 12 clk_core
 edges into the power-up reset on, while rst_n is still low, in the gate-level
-divider-phase simulation of run 20b's final netlist. rst_n does not stop the
+divider-phase simulation of run 21's final netlist. rst_n does not stop the
 divided clocks, and its divider clear never cancels an edge that half_phase
 has announced (ABALONE-DPD specification, Clocks and resets). The master
 therefore stays in step through rst_n and needs no reset from it.
@@ -299,11 +297,11 @@ Scan
 There are eight chains, from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the
 south edge, each inside one clock domain, so no lockup latch is needed. Every
 register is on a chain except the two reset synchronizers and the two
-divider flops (ABALONE-DPD specification, Scan). Run 20b, on later RTL, has
+divider flops (ABALONE-DPD specification, Scan). Run 21, on later RTL, has
 16 more clk_core registers than run 14.
 
 ===== ========= ================================ ============== ==============
-chain domain    ports                            flops, run 14  flops, run 20b
+chain domain    ports                            flops, run 14  flops, run 21
 ===== ========= ================================ ============== ==============
 0     clk_core  ``scan_in[0]``, ``scan_out[0]``  2,117          2,122
 1     clk_core  ``scan_in[1]``, ``scan_out[1]``  2,117          2,122
@@ -316,7 +314,7 @@ chain domain    ports                            flops, run 14  flops, run 20b
 ===== ========= ================================ ============== ==============
 
 A full load takes as many scan_clk cycles as the longest chain, 2,122 in run
-20b (21.2 us at 100 MHz). The scan flush on run 20b's final netlist passed a
+21 (21.2 us at 100 MHz). The scan flush on run 21's final netlist passed a
 pattern through all eight chains, each in exactly its length.
 
 ================= =========== ================================================================
@@ -335,7 +333,7 @@ control           functional  test
 
 In shift mode every port, scan_in and scan_out among them, is timed against
 scan_clk with 4 ns of its 10 ns outside on each side, counted from the mean
-scan_clk arrival at the registers (492.0 ps at SS in run 20b). In functional
+scan_clk arrival at the registers (491.9 ps at SS in run 21). In functional
 mode each scan port has half of its chain's clock period, a path that no
 functional transfer uses while scan_en is low.
 
@@ -347,7 +345,7 @@ rows' followpins, and M5, M6 and M7 straps cover the core and the macros.
 The block's supply pins are its M8 and M9 straps, which the top connects to.
 
 ===== ======= ========================= ======= ======== =========================================
-net   layer   direction                 straps  width    centre lines (run 20b)
+net   layer   direction                 straps  width    centre lines (run 21)
 ===== ======= ========================= ======= ======== =========================================
 VSS   M8      west to east, full width  13      1.6 um   y = 3.080 + 10.8 k, k = 0 to 12
 VDD   M8      west to east, full width  13      1.6 um   y = 6.280 + 10.8 k, k = 0 to 12
@@ -378,14 +376,14 @@ fakeram7_64x28 (coefficients)  1     1 mW       north-east, under the receive ba
 The specification gives the macros these draws, 29 mW in all, for the drop
 analysis. The banks draw the most for their area, and the worst drop is at
 ``u_bank1`` in the south-east corner. On the testbench's sustained workload
-the block drew 99.0 mW at SS in run 20b (about 157 mA at 0.63 V), 49.1 mW of
+the block drew 99.0 mW at SS in run 21 (about 157 mA at 0.63 V), 49.1 mW of
 it in the macros.
 
 The static drop is measured from the block's M8 and M9 pins, so it is the
 block's own share. The top's drop up to those pins adds to it at every cell.
 
 ===== ================ ====================== ==============================
-rail  limit            run 20b                left under the limit
+rail  limit            run 21                left under the limit
 ===== ================ ====================== ==============================
 VDD   2% (12.6 mV)     1.62% (10.2 mV)        0.38% (2.4 mV)
 VSS   2% (12.6 mV)     1.49% (9.41 mV)        0.51% (3.2 mV)
@@ -424,7 +422,7 @@ the hand-off views).
    * - ``abalone_dpd.gds``
      - Layout for the top's stream-out. The kit has no layout for the
        fakeram and fakeregfile macros, so the stream references the three
-       macro names with no structure for them (run 20b's stream).
+       macro names with no structure for them (run 21's stream).
    * - ``abalone_dpd.lef``
      - Abstract for the top's placement and routing: the outline, every pin
        on its layer and edge, obstructions on M1 to M7, and the M8 and M9
@@ -464,6 +462,8 @@ What was not checked
 - The kit has no antenna rules, so antennas were not checked on the block or
   on its ports, and sign-off's antenna check does not apply.
 - No TT clock latency was measured.
+- Sign-off's drc ran on 84 of the die's 420 windows, which it draws, and
+  took the macros as their LEF pins in drc and LVS.
 - Top-level wires on M8 and M9 over the block were not modelled. The block
   was extracted and timed with no wire over it but its own straps.
 - The hand-off views were written and loaded once (the record of the
@@ -473,7 +473,7 @@ What was not checked
 Open items
 ----------
 
-- Hold at FF has 4.7 ps of margin in run 20b, in func and in shift. The
+- Hold at FF has 4.7 ps of margin in run 21, in func and in shift. The
   top's flat STA may see it move with its own parasitics and clock arrivals.
 - The GDS holds no layout for the nine macros. The top must merge its own
   views of fakeram_256x64, fakeregfile_128x64 and fakeram7_64x28, or treat

@@ -13,20 +13,17 @@ It then puts delay cells ahead of the pins that miss hold, sizes up cells on
 paths that miss setup and splits nets whose pins are over their slew or
 capacitance limit, routing only the changed nets.
 
-Run 20 is the closing build: the RTL of eeb710c through the stages of
-284b9f6, built from an empty ``build/`` in a clean clone (runs 18 to 20).
-Its detailed route ended with 0 violations, and the whole sign-off run passed
-every check but electrical, where 103 pins of two routed nets in ``u_table``
-were over the 320 ps slew limit at SS. Setup in func at SS met by +40.8 ps
-and hold at FF by +4.7 ps, and every row of our clock report was met after
-routing at SS and FF in both modes, so its four rows left
-``signoff/pending``. Run 20b repeats run 20 from its ECO stage with the ECO
-of aee3819, whose cells step splits those nets (bb442b5 on the main line).
-It cleared electrical, and every check and script passed but signoff drc and
-routing, which found corner-spacing violations between the ECO's routes and
-the neighbours that it held (ECO routes, below). Their five rows stand in
-``signoff/pending``, so the block is not signed off. The record of runs 20
-and 20b gives the figures.
+Run 21, the release run of release 1.0, is one ``make signoff`` from a clean
+checkout of d4ff79a with an empty ``build/``. It ended ``SIGNOFF PASS`` at
+``abalone_dpd`` and every script of ``make signoff`` passed, and
+``signoff/pending`` is empty. Setup in func at SS met by +40.8 ps and hold at
+FF by +4.7 ps, and every row of our clock report was met after routing at SS
+and FF in both modes. The runs before it closed the classes one by one. Run
+20, the same stages, failed electrical alone, on 103 pins of two routed nets
+in ``u_table`` over the 320 ps slew limit at SS. Run 20b's ECO split those
+nets and cleared electrical, but its routes broke corner spacing against the
+neighbours that it held. Run 20c's ECO held them with their real ends and
+passed drc and routing. The records of runs 20, 20c and 21 give the figures.
 
 The RTL was frozen at commit 5feb3c7, where coverage reached 99.3% of lines
 and 98.8% of branches. A later change to the RTL needs a reason from a report,
@@ -125,11 +122,13 @@ Detailed routing
 ~~~~~~~~~~~~~~~~
 
 The detailed router at 12 threads needs up to 44 GB, near the machine's
-47 GB: 44.0 GB in runs 8 and 14, 44.4 GB in run 12a and 43.9 GB in run 20,
+47 GB: 44.0 GB in runs 8 and 14, 44.4 GB in run 12a, 43.9 GB in run 20 and
+43.1 GB in run 21,
 against the 36 GB aimed at. Adjustments of 0.6 on M2 and 0.5 on M3 and a
 double-spacing rule on the clock trunks (04492a5, 284b9f6) took the first
 pass from 35,387 violations in run 14 to 32,760 in run 20, and run 20 ended
-with 0 after 7 passes in 1 h 59 min. Its wire is 19% on M2, 34% on M3, 27% on
+with 0 after 7 passes in 1 h 59 min. Run 21 repeated its counts pass by
+pass in 1 h 11 min on a quieter machine. Its wire is 19% on M2, 34% on M3, 27% on
 M4, 12% on M5 and 8% on M6 and M7. Run 18, with double-width trunks, could not
 clear 1,096 Rect Only violations, since M4 and M5 allow only the widths of
 their width tables (the record of runs 18 and 19).

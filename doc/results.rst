@@ -1,8 +1,8 @@
 ABALONE-DPD deliverable results
 ===============================
 
-The two results that the block is handed over with, from run 20b, the closing
-build (the record of runs 20 and 20b). Both are measured on its final
+The two results that the block is handed over with, from run 21, the release
+run of release 1.0 (the record of run 21). Both are measured on its final
 database and netlist.
 
 Worst slack between the clocks
@@ -21,8 +21,8 @@ direction                  starts SS setup   SS hold   FF setup   FF hold   wors
 ========================== ====== ========== ========= ========== ========= ================================================
 clk_core to clk_half       153    +70.0      +141.6    +448.7     +60.1     ``u_corr/armed_seen`` (FF hold)
 clk_half to clk_core       7      +305.9     +145.2    +547.6     +60.9     ``u_capture/rd_select`` (FF hold)
-clk_core to clk_qtr        2      +511.8     +146.7    +692.1     +62.4     ``u_solver/load_ack_sync`` (FF hold)
-clk_qtr to clk_core        1,897  +324.4     +65.5     +591.2     +22.1     ``u_table/table_b[189]`` (FF hold)
+clk_core to clk_qtr        2      +511.8     +146.6    +692.1     +62.4     ``u_solver/load_ack_sync`` (FF hold)
+clk_qtr to clk_core        1,897  +324.3     +65.5     +591.1     +22.2     ``u_table/table_b[189]`` (FF hold)
 clk_half to clk_qtr        151    +1,016.7   +134.0    +1,252.1   +58.5     ``u_solver/stored_threshold[103]`` (FF hold)
 clk_qtr to clk_half        43     +819.8     +179.6    +1,232.6   +68.9     ``u_bank3/u_macro/raddr_in[4]`` (FF hold)
 clk_core to clk_core       6,370  +40.8      +32.2     +370.1     +9.8      ``u_datapath/supply_product[1].re_pair[27]`` SI
@@ -33,7 +33,7 @@ clk_qtr to clk_qtr         2,907  +2,127.1   +37.6     +2,718.5   +7.4      ``u_
 ``starts`` counts the launching clock's registers with a path into the
 capturing clock. Every crossing direction is met at both corners
 (``slack_table: every crossing direction met``). The least margin between
-clocks is qtr to core hold at FF, +22.1 ps, on the transfer from the shadow
+clocks is qtr to core hold at FF, +22.2 ps, on the transfer from the shadow
 table to the active table, and the least setup margin between clocks is core
 to half at SS, +70.0 ps.
 
@@ -41,7 +41,7 @@ Divider phases
 --------------
 
 ``make gatesim`` runs the divider-phase simulation (``scripts/divider_phase.sh``
-and ``tb/divider_phase_tb.sv``) on the RTL and on run 20b's final netlist,
+and ``tb/divider_phase_tb.sv``) on the RTL and on run 21's final netlist,
 ``6_final.v`` with the cells' Verilog models, from the 64 starts of
 ``tests/cases/divider_phase_seeds.txt``. Each start puts the two dividers and
 their copies in a random state at power-up. The run holds rst_n low from

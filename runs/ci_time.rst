@@ -120,3 +120,8 @@ signoff jobs. It ran at nice 19 beside run 20b's sign-off run and the
 hand-off views, so its step times are not a quiet machine's: synth 402 s,
 floorplan 97, place_gp 274, check_floorplan 55, signoff --early 130, and
 mutants 509 beside them.
+
+A clean clone of d4ff79a, the release commit, passed ``bash .ci/run`` in
+658 s with an empty HOME, at nice 19 beside run 20c's ECO stage and run 21's
+synthesis: synth 315 s, floorplan 66, place_gp 166, check_floorplan 52,
+signoff --early 111, and coverage 151 and mutants 373 beside them.

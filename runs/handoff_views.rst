@@ -216,3 +216,37 @@ file                                     bytes
 The three SPEF files are one extraction and have the same sha256. What was
 not checked is as above, for run 20b's views. The GDS holds the three macro
 cells with no shapes, as read in KLayout.
+
+Run 21's views
+--------------
+
+Release 1.0's views come from run 21, the release run. ``make handoff`` and
+``make handoff-check`` ran in its clean clone at the default 2 threads,
+beside its sign-off run, as soon as the final stage was stamped. The manifest
+names commit d4ff79a and run ``base-71e6f51f37a8``. The sessions took 79 s
+for the views, 105 to 153 s for each of the six models and 269 s and 183 s
+for the two SDCs, 22 minutes in all. handoff-check passed all 15 of its steps
+in 3 min 16 s.
+
+======================================== ===========
+file                                     bytes
+======================================== ===========
+``abalone_dpd.gds``                      189,694,192
+``abalone_dpd.def``                      160,237,280
+``abalone_dpd.odb``                      246,775,294
+``abalone_dpd.v``                        25,258,627
+``abalone_dpd.lef``                      80,117
+``abalone_dpd_SS.spef`` (TT, FF alike)   215,588,460
+``abalone_dpd_func_SS.lib``              323,766
+``abalone_dpd_func_TT.lib``              323,099
+``abalone_dpd_func_FF.lib``              323,186
+``abalone_dpd_shift_SS.lib``             396,338
+``abalone_dpd_shift_TT.lib``             395,789
+``abalone_dpd_shift_FF.lib``             395,519
+``abalone_dpd.func.sdc``                 216,696
+``abalone_dpd.shift.sdc``                1,074,566
+``MANIFEST``                             2,016
+======================================== ===========
+
+The netlist is run 20b's byte for byte, since the two runs made the same
+edits. What was not checked is as above.

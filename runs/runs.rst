@@ -37,6 +37,7 @@ run   stage      commit       WNS       TNS        hold WNS  overflow   DRC     
 20    sign-off   284b9f6      +40.8     0          +4.7      0          0         18,160       r20_closing
 20b   sign-off   aee3819      +40.8     0          +4.7      0          22        18,161       r20_closing
 20c   sign-off   3418551      +40.8     0          +4.7      0          0         \-           r20c_eco_spacing
+21    sign-off   d4ff79a      +40.8     0          +4.7      0          0         18,161       r21_release
 ===== ========== ============ ========= ========== ========= ========== ========= ============ ======================
 
 Run 1a is LANES 1 and run 1b LANES 2, on the RTL of the working tree after
@@ -161,3 +162,8 @@ whose held wires keep their real ends. Its slack is sign-off's, and its DRC
 count is the ECO router's and sign-off's drc and routing checks, which
 passed. The sign-off run was stopped before its rtl and summary checks, so
 the run has no verdict and no area figure.
+
+Run 21 is the release run, ``make signoff`` from a clean clone of d4ff79a with
+an empty ``build/``, then ``make handoff``. Its slack is sign-off's, its DRC
+count the router's and sign-off's drc and routing checks, and its area
+sign-off's cell area. It ended ``SIGNOFF PASS``.

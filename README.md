@@ -10,13 +10,13 @@ new coefficients at clk_qtr and loads them as a region table. A 129-bit receive
 bus crosses the block on clk_rx. The block is one flat level, `abalone_dpd`,
 with nine SRAM macros and scan.
 
-![Final layout of run 20b, cells coloured by unit](runs/r20_final.png)
+![Final layout of run 21, cells coloured by unit](runs/r21_final.png)
 
-The final layout of run 20b, 279 by 141 um. The real-time CORDIC (red) and
-datapath (orange) fill the west, and the region tables (purple) sit between
-them and the capture macros. The correlation engine (blue) lies between the
-capture macros and the banks on the east edge, and the solver (green) and
-`u_coef` sit in the north-east.
+The final layout of run 21, the release run, 279 by 141 um. The real-time
+CORDIC (red) and datapath (orange) fill the west, and the region tables
+(purple) sit between them and the capture macros. The correlation engine
+(blue) lies between the capture macros and the banks on the east edge, and
+the solver (green) and `u_coef` sit in the north-east.
 
 The specification, the interface (ports and registers), the design review, the
 verification document, the open items, the integration note and the
@@ -25,53 +25,52 @@ deliverable results (worst slack between the clocks, divider phases) are in
 
 ## Targets and results
 
-Run 20b is the closing build: the RTL of commit eeb710c through the stages of
-commit 284b9f6 to detailed routing (run 20, from an empty `build/` in a clean
-clone), then the ECO of commit aee3819, the final stage, the whole `signoff
-run` and our own scripts. Sign-off times one corner a session, on parasitics
-extracted from the final layout. The macros' views are typical only.
+Run 21 is the release run: one `make signoff` from a clean checkout of commit
+d4ff79a with an empty `build/`, then `make handoff` on its database. Sign-off
+times one corner a session, on parasitics extracted from the final layout.
+The macros' views are typical only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` on drc and routing alone: corner-spacing violations between the ECO's routes and held neighbours (8 drc markers, 22 in the routing check), listed in `signoff/pending`. Run 20, before the ECO edits, failed on electrical alone | run 20b, signoff |
-| period, clk_core | 889 ps at SS | setup +40.8 ps in func at SS, +189.0 at TT, +234.1 at FF, and +783.4, +789.4 and +791.9 in shift: met | run 20b, signoff slack |
-| hold, both modes | 0 ps at SS and FF | +32.2, +16.2 and +4.7 ps at SS, TT and FF in func, and +21.1, +16.2 and +4.7 in shift: met | run 20b, signoff slack |
-| electrical limits | Liberty's slew and capacitance | 0 pins over their slew or capacitance limit in either mode at SS, TT and FF: met. Run 20 had 103 pins over the 320 ps slew limit at SS on two routed nets in `u_table`, which the ECO of aee3819 split | run 20b, signoff electrical |
-| insertion delay | 350 ps for clk_core and clk_rx, 420 ps for clk_half and clk_qtr, at SS and FF | maximum 338.5, 362.6, 364.1 and 224.0 ps at SS in func (clk_core, clk_half, clk_qtr, clk_rx), 228.8, 232.1, 237.9 and 159.4 at FF: met | run 20b, clock report |
-| skew within a clock | 80 ps | 48.9, 59.8, 52.5 and 8.9 ps at SS, 43.5, 36.9, 40.9 and 8.4 at FF, the same in shift: met | run 20b, clock report |
-| crossing pairs | 80 ps, aim 40 | at SS in func, core to half 44.5 ps, half to core 33.0, core to qtr 19.6, qtr to core 56.3 (61.3 at worst in shift), at FF at most 42.1: met. 50 core to half and 174 qtr to core pairs stand over the 40 ps aim at SS in func | run 20b, clock report |
-| clock-pin slew | 60 ps at TT | 37.3 ps at the worst pin (u_table/shadow_b[4]): met | run 20b, signoff clocks |
-| gate-level simulation | | both netlists pass every test from all four initial states (16 of 16) | run 20b, signoff gatesim |
-| scan flush, divider phases | | the scan flush passes on all eight chains of the final netlist and fails, as it must, with a link cut. The divider phases pass on the RTL and the final netlist over 64 starts, with every release on a clk_qtr rising edge 14 clk_core edges after rst_n, after reset and after shift (ABALONE-DPD deliverable results), and their self-tests fail as they must | run 20b, make gatesim |
-| worst slack between clk_core, clk_half, clk_qtr | met | every direction met at SS and FF. The least are qtr to core hold at FF, +22.1 ps at u_table/table_b[189], and core to half setup at SS, +70.0 ps (ABALONE-DPD deliverable results) | run 20b, slack table |
-| latency | at most 22 clk_core cycles | 18, equal for the envelope | signoff bench |
-| correlation throughput | corr_cycles_per_sample x mac_lanes / 2 at most 210 | 377 x 1 / 2 = 188.5 | signoff bench |
-| cells | about 52,000 placed (estimate). The limit is 104,000, and synthesis may hold 1.5 times that | 133,866 synthesized (signoff size passes), 140,080 placed after routing | run 20b, signoff |
-| starting utilization | 53% | 53.9% as the flow counts it (50.2% of the core free of macros and halos), 55.9% placed | run 20b, design statistics |
-| SLVT share | at most 35% of cells | 25.9% after routing (36,217 of 140,080) | run 20b, design statistics |
-| die | 38,600 to 39,400 um2 (goal) | 279.157 x 140.579 um, 39,244 um2: met | run 20b, signoff goals |
-| power | | 99.0 mW at SS on the workload, 49.1 mW of it the macros' | run 20b, signoff power |
-| IR drop | 2% a rail | 1.62% on VDD (10.2 mV), 1.49% on VSS (9.41 mV), worst at u_bank1: met | run 20b, signoff ir |
-| coverage | 90% of lines and branches | 99.3% and 98.8% | run 20b, signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | run 20b, signoff mutants |
-| routing | no overflow, no DRC violation | global route overflow 0 and 0 violations from the detailed router (run 20, which passed sign-off's routing check). After the ECO, sign-off's routing check finds 22 corner-spacing violations, 3 on M2, 18 on M3 and 1 on M6, each at a net that the ECO routed, while the ECO's router reported 0: missed | run 20b, signoff routing |
-| DRC, LVS | clean | drc fails on 2 rules, M2.S.6 (2 markers) and M3.S.6 (6), all at the ECO's routed nets, in the 84 of 420 windows that the deck ran on; run 20 passed drc. LVS passes | run 20b, signoff |
-| antenna | | not judged, since the kit has no antenna rules (signoff antenna N/A) | run 20b |
-| detailed-routing memory | under 36 GB (aim) | 43.9 GB at 12 threads: missed | run 20 |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` at `abalone_dpd`: 29 checks passed, and frozen, antenna, rebuilt, levels and faults had nothing to judge | run 21, signoff |
+| period, clk_core | 889 ps at SS | setup +40.8 ps in func at SS, +189.0 at TT, +233.9 at FF, and +783.4, +789.4 and +791.9 in shift: met | run 21, signoff slack |
+| hold, both modes | 0 ps at SS and FF | +32.2, +16.2 and +4.7 ps at SS, TT and FF in func, and +21.2, +16.2 and +4.7 in shift: met | run 21, signoff slack |
+| electrical limits | Liberty's slew and capacitance | 0 pins over their slew or capacitance limit in either mode at SS, TT and FF, the worst slew 318.4 ps at SS against 320: met | run 21, signoff electrical |
+| insertion delay | 350 ps for clk_core and clk_rx, 420 ps for clk_half and clk_qtr, at SS and FF | maximum 338.3, 362.6, 364.1 and 224.0 ps at SS in func (clk_core, clk_half, clk_qtr, clk_rx), 228.6, 232.1, 237.9 and 159.4 at FF: met | run 21, clock report |
+| skew within a clock | 80 ps | 48.6, 59.8, 52.5 and 8.9 ps at SS, 43.3, 36.9, 40.9 and 8.4 at FF, the same in shift: met | run 21, clock report |
+| crossing pairs | 80 ps, aim 40 | at SS in func, core to half 44.5 ps, half to core 33.1, core to qtr 19.6, qtr to core 56.3 (61.3 at worst in shift), at FF at most 42.1: met. 50 core to half and 176 qtr to core pairs stand over the 40 ps aim at SS in func | run 21, clock report |
+| clock-pin slew | 60 ps at TT | 37.3 ps at the worst pin (u_table/shadow_b[4]): met | run 21, signoff clocks |
+| gate-level simulation | | both netlists pass every test from all four initial states (16 of 16) | run 21, signoff gatesim |
+| scan flush, divider phases | | the scan flush passes on all eight chains of the final netlist and fails, as it must, with a link cut. The divider phases pass on the RTL and the final netlist over 64 starts, with every release on a clk_qtr rising edge 14 clk_core edges after rst_n, after reset and after shift (ABALONE-DPD deliverable results), and their self-tests fail as they must | run 21, make gatesim |
+| worst slack between clk_core, clk_half, clk_qtr | met | every direction met at SS and FF. The least are qtr to core hold at FF, +22.2 ps at u_table/table_b[189], and core to half setup at SS, +70.0 ps (ABALONE-DPD deliverable results) | run 21, slack table |
+| latency | at most 22 clk_core cycles | 18, equal for the envelope | run 21, signoff bench |
+| correlation throughput | corr_cycles_per_sample x mac_lanes / 2 at most 210 | 377 x 1 / 2 = 188.5 | run 21, signoff bench |
+| cells | about 52,000 placed (estimate). The limit is 104,000, and synthesis may hold 1.5 times that | 133,866 synthesized (signoff size passes), 140,080 placed after routing | run 21, signoff |
+| starting utilization | 53% | 53.9% as the flow counts it (50.2% of the core free of macros and halos), 55.9% placed | run 21, design statistics |
+| SLVT share | at most 35% of cells | 25.9% after routing (36,217 of 140,080) | run 21, design statistics |
+| die | 38,600 to 39,400 um2 (goal) | 279.157 x 140.579 um, 39,244 um2: met | run 21, signoff goals |
+| power | | 99.0 mW at SS on the workload, 49.1 mW of it the macros' | run 21, signoff power |
+| IR drop | 2% a rail | 1.62% on VDD (10.2 mV), 1.49% on VSS (9.41 mV), worst at u_bank1: met | run 21, signoff ir |
+| coverage | 90% of lines and branches | 99.3% and 98.8% | run 21, signoff coverage |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | run 21, signoff mutants |
+| routing | no overflow, no DRC violation | global route overflow 0, and 0 violations from the detailed router after passes 0 to 7 and from the ECO's router. Sign-off's routing check finds 0 violations, shorts and opens: met | run 21, signoff routing |
+| DRC, LVS | clean | drc passes on its 258 rules in the 84 of 420 windows that the deck ran on, and LVS passes | run 21, signoff |
+| antenna | | not judged, since the kit has no antenna rules (signoff antenna N/A) | run 21 |
+| detailed-routing memory | under 36 GB (aim) | 43.1 GB at 12 threads by the router's count (44.1 GB resident): missed | run 21 |
 
 Worst slack between the clocks in functional mode, in ps, from `make
-slack-table` on run 20b's final database (ABALONE-DPD deliverable results):
+slack-table` on run 21's final database (ABALONE-DPD deliverable results):
 
 | direction | SS setup | SS hold | FF setup | FF hold |
 |---|---|---|---|---|
 | clk_core to clk_half | +70.0 | +141.6 | +448.7 | +60.1 |
 | clk_half to clk_core | +305.9 | +145.2 | +547.6 | +60.9 |
-| clk_core to clk_qtr | +511.8 | +146.7 | +692.1 | +62.4 |
-| clk_qtr to clk_core | +324.4 | +65.5 | +591.2 | +22.1 |
+| clk_core to clk_qtr | +511.8 | +146.6 | +692.1 | +62.4 |
+| clk_qtr to clk_core | +324.3 | +65.5 | +591.1 | +22.2 |
 | clk_half to clk_qtr | +1,016.7 | +134.0 | +1,252.1 | +58.5 |
 | clk_qtr to clk_half | +819.8 | +179.6 | +1,232.6 | +68.9 |
 
-Divider phases, from `make gatesim` on the RTL and on run 20b's final
+Divider phases, from `make gatesim` on the RTL and on run 21's final
 netlist over 64 power-up states each: in all 448 releases on each, the
 domains leave reset on the clk_core rising edge 14 edges after rst_n rises,
 which is a clk_qtr rising edge, after reset and after scan shift. From there
@@ -80,49 +79,29 @@ fourth.
 
 ## State
 
-The block is not signed off. Run 20b, the closing build, ends `SIGNOFF FAIL`
-on two checks, drc and routing, for one cause: corner-to-corner spacing
-between nets that the ECO routed and neighbours that it held. The drc deck
-found 8 markers (rules M2.S.6 and M3.S.6, 20 nm) and the routing check 22
-violations, on M2, M3 and M6. Every other check of the whole `signoff run`
-passes, and so does every script of `make signoff`. Their five rows stand in
-`signoff/pending`. Run 20, the same build before its ECO stage was run
-again, passed drc and failed electrical alone, on 103 pins over the slew
-limit, which run 20b's ECO cleared.
-
-The ECO's cells step routes its nets in a cut-down copy of the block, where
-every other net in the window is held as a special net. The router reported
-0 violations there, so it did not hold its routes to the LEF's corner spacing
-against those shapes. This is the first open item.
-
-Run 20b's figures above come from the RTL of eeb710c, the stages of 284b9f6
-to detailed routing and the ECO of aee3819. Those stages were built across
-runs 18 to 20b in one clean clone, from an empty `build/` at 83a8f99
-(synthesis to the pads stage), at 284b9f6 (global and detailed routing) and
-at aee3819 (the ECO onward). Each stage's stamp is the hash of its inputs'
-content, so each run kept the stages whose inputs had not changed. One `make
-signoff` from a clean checkout of a single commit has not been run on these
-stages. The main line's flow files differ from aee3819's in comments, and in
-the ECO's cells step by f0aa60d, which shares one search for wider cells and
-gave run 20b's edits byte for byte on run 20's database. bb442b5 brings
-aee3819's ECO to the main line.
+The block is signed off. Run 21, one `make signoff` from a clean checkout of
+commit d4ff79a, ended `SIGNOFF PASS` at `abalone_dpd`, and every script of
+`make signoff` passed beside it (`signoff steps all passed`). It took 3 h 57
+min at 8 flow threads, 12 for the detailed router and 8 sign-off jobs, and
+`make handoff` and `make handoff-check` then passed on its database.
+`signoff/pending` is empty. The figures above come from d4ff79a's RTL and
+flow, which are those of runs 20 to 20c in content: run 21's detailed router
+repeated run 20's violation count pass by pass, and its ECO made run 20b's
+six edits.
 
 Since run 14, the clock rework of runs 15 to 17 met insertion, skew and the
 crossing pairs after routing (run 20), the trunk rule of 284b9f6 let the
-detailed router converge (0 violations in 7 passes), and setup at SS rose
-from +10.1 to +40.8 ps. The record of runs 20 and 20b gives the runs, and the
-ABALONE-DPD open items the state in full.
+detailed router converge (0 violations after passes 0 to 7), setup at SS rose from
++10.1 to +40.8 ps, and the ECO's slew split (bb442b5) and its held wires with
+their real ends (9ebde95, the record of run 20c) cleared electrical, drc and
+routing. The record of run 21 gives the release run, and the ABALONE-DPD
+open items the state in full.
 
 Open items, each with the place of its detail:
 
-- The ECO's routes break corner spacing against the neighbours it holds: 8
-  markers in run 20b's drc and 22 violations in its routing check (open
-  items, ECO routes).
-- No `make signoff` from a clean checkout of one commit has been run on the
-  closing stages.
-- Detailed routing needs 43.9 GB at 12 threads, against the 36 GB aimed at
-  (open items, Detailed routing).
-- 50 core to half and 174 qtr to core crossing pairs stand over the 40 ps aim
+- Detailed routing needs 43.1 GB at 12 threads by the router's count,
+  against the 36 GB aimed at (open items, Detailed routing).
+- 50 core to half and 176 qtr to core crossing pairs stand over the 40 ps aim
   at SS, inside the 80 ps target (open items, Clock trees).
 - Hold at FF has +4.7 ps. The flow's hold repair loads both corners in one
   session, which may add buffers for misses that sign-off does not see (open
@@ -146,16 +125,36 @@ Open items, each with the place of its detail:
   of the hand-off views).
 - Shift mode holds the scan flops' SE pins at 1, and the final stage draws
   lost wire ends into the GDS (open items, Shift-mode clocks and GDS stream).
+- The drc deck ran on 84 of the die's 420 windows, as sign-off draws them,
+  and the macros are black boxes taken as their LEF pins in drc and LVS.
 
 ## Release 1.0
 
-Release 1.0 has not been made, since the block is not signed off. Its run is
-one `make signoff` from a clean checkout at the release commit, then `make
-handoff` on its database. As a trial, `make handoff` and `make
-handoff-check` ran on run 20b's final database and passed, and their files
-and sizes are in the record of the hand-off views. The two deliverable
-results, the worst-slack table and the divider phases, are taken from run
-20b in the ABALONE-DPD deliverable results.
+Release 1.0 is commit d4ff79a, built by run 21: `make signoff` from a clean
+checkout with an empty `build/`, then `make handoff` and `make handoff-check`
+on its database. Its verdict is `SIGNOFF PASS` at `abalone_dpd`, with setup
++40.8 ps at SS and hold +4.7 ps at FF in func, 0 DRC and routing violations,
+IR drop 1.62% and the die at 39,244 um2 (the table above). The two
+deliverable results, the worst-slack table and the divider phases, are run
+21's, above and in the ABALONE-DPD deliverable results.
+
+`make handoff` wrote these files into `build/handoff/` in 22 minutes, and
+`make handoff-check` loaded each in the tool that reads it and passed all 15
+of its steps. The manifest names commit d4ff79a and run
+`base-71e6f51f37a8`.
+
+| file | bytes | view |
+|---|---|---|
+| `abalone_dpd.gds` | 189,694,192 | layout |
+| `abalone_dpd.lef` | 80,117 | abstract, pins on M4 to M6 at the edges, supplies on M8 and M9 |
+| `abalone_dpd.def` | 160,237,280 | routed design |
+| `abalone_dpd.odb` | 246,775,294 | routed database |
+| `abalone_dpd.v` | 25,258,627 | final netlist |
+| `abalone_dpd_SS.spef`, `_TT`, `_FF` | 215,588,460 each | parasitics, one extraction |
+| `abalone_dpd_func_SS.lib`, `_TT`, `_FF` | 323,766, 323,099 and 323,186 | timing models, func |
+| `abalone_dpd_shift_SS.lib`, `_TT`, `_FF` | 396,338, 395,789 and 395,519 | timing models, shift |
+| `abalone_dpd.func.sdc`, `abalone_dpd.shift.sdc` | 216,696 and 1,074,566 | constraints as the top sees them |
+| `MANIFEST` | 2,016 | commit, run, size and sha256 of each file |
 
 ## Tools
 
@@ -170,7 +169,7 @@ Python 3.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-checks, four-state reset check, the divider range proof, coverage and `signoff run --only lock,design,bench,mutants`, beside the flow through global placement in its own variant (`ci`), then the floorplan check and `signoff run --early` on the globally placed database |
-| `make signoff` | every result from the RTL to GDS, then the whole `signoff run` and our own checks, each of which runs even when one before it fails |
+| `make signoff` | every result from the RTL to GDS, then the whole `signoff run` in the background (its output in `build/signoff-run.log`) beside our own checks, each of which runs even when one before it fails |
 | `make synth` ... `make final` | flow stages (`synth`, `floorplan`, `place`, `cts`, `pads`, `grt`, `route`, `eco`, `final`). Each reruns only when its inputs' content changes |
 | `make handoff`, `make handoff-check` | the hand-off views in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, the routed database and DEF, with a manifest), then a load of each in the tool that reads it. The integration note (`doc/integration.rst`) says how the top uses them |
 | `make bench`, `make coverage`, `make mutants` | the bench, its line and branch coverage, and signoff's mutants |
@@ -189,8 +188,8 @@ CI (`.ci/run`, which runs `make ci`) starts the function checks in the
 background and runs the flow beside them, in its own variant, so that its
 database never stands in for the full flow's. `build/ci/times.log` gets each
 step's time. A clean clone of 3e8ebae passed in 15.3 minutes at the
-Makefile's 8 flow threads and 8 signoff jobs, and one of bb442b5 in 15.1
-minutes beside a sign-off run, at low priority. How CI is arranged and what it
+Makefile's 8 flow threads and 8 signoff jobs, and one of d4ff79a in 11.0
+minutes beside runs 20c and 21, at low priority with an empty HOME. How CI is arranged and what it
 takes are in the record of CI time.
 
 ## Layout of the repository
