@@ -31,6 +31,10 @@ eco        1,755      23 SLVT swaps, then run 20b's 6 cell edits
 final      455
 ========== ========== ===========================================================
 
+Hold repair added 6,592 buffers after the tree (5,680 in func, 899 in shift
+and 13 in the crossing-pads stage) and 146 at global route, as in runs 18 and
+19.
+
 The first stages ran beside run 20c's ECO and sign-off and a CI check, so
 their times are not a quiet machine's. Run 20c's sign-off run was stopped when
 this run's detailed router started, to leave it the memory.
@@ -105,6 +109,15 @@ All passed beside the sign-off run:
   failing as they must;
 - the four-state check, the divider proof and coverage (99.3% of lines and
   98.8% of branches).
+
+Pictures
+--------
+
+``runs/r21_final.png`` is the final layout, cells coloured by unit, and
+``runs/r21_clock_tree.png`` the clock trees, from the final database (1,657
+clock buffers and gates, with a flight line from each clock driver to each load, clk_core red, clk_half blue, clk_qtr green and clk_rx yellow). Both come
+from ``scripts/layout_boxes.tcl`` and ``scripts/clock_boxes.tcl`` with the
+KLayout scripts beside them.
 
 Hand-off
 --------
