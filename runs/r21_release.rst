@@ -115,7 +115,8 @@ Pictures
 
 ``runs/r21_final.png`` is the final layout, cells coloured by unit, and
 ``runs/r21_clock_tree.png`` the clock trees, from the final database (1,657
-clock buffers and gates, with a flight line from each clock driver to each load, clk_core red, clk_half blue, clk_qtr green and clk_rx yellow). Both come
+clock buffers and gates, with a flight line from each clock driver to each
+load, clk_core red, clk_half blue, clk_qtr green and clk_rx yellow). Both come
 from ``scripts/layout_boxes.tcl`` and ``scripts/clock_boxes.tcl`` with the
 KLayout scripts beside them.
 
