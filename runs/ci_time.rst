@@ -125,3 +125,6 @@ A clean clone of d4ff79a, the release commit, passed ``bash .ci/run`` in
 658 s with an empty HOME, at nice 19 beside run 20c's ECO stage and run 21's
 synthesis: synth 315 s, floorplan 66, place_gp 166, check_floorplan 52,
 signoff --early 111, and coverage 151 and mutants 373 beside them.
+
+A clean clone of 958d760, the release's records on top of d4ff79a, passed in
+670 s on an otherwise idle machine.
