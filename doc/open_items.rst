@@ -121,16 +121,15 @@ opened too, has not been needed yet.
 Detailed routing
 ~~~~~~~~~~~~~~~~
 
-The detailed router at 12 threads needs up to 44 GB, near the machine's
-47 GB: 44.0 GB in runs 8 and 14, 44.4 GB in run 12a, 43.9 GB in run 20 and
-43.1 GB in run 21,
-against the 36 GB aimed at. Adjustments of 0.6 on M2 and 0.5 on M3 and a
-double-spacing rule on the clock trunks (04492a5, 284b9f6) took the first
+The detailed router at 12 threads needs up to 44 GB, near the machine's 47 GB:
+44.0 GB in runs 8 and 14, 44.4 GB in run 12a, 43.9 GB in run 20 and 43.1 GB in
+run 21, against the 36 GB aimed at. Adjustments of 0.6 on M2 and 0.5 on M3 and
+a double-spacing rule on the clock trunks (04492a5, 284b9f6) took the first
 pass from 35,387 violations in run 14 to 32,760 in run 20, and run 20 ended
-with 0 after 7 passes in 1 h 59 min. Run 21 repeated its counts pass by
-pass in 1 h 11 min on a quieter machine. Its wire is 19% on M2, 34% on M3, 27% on
-M4, 12% on M5 and 8% on M6 and M7. Run 18, with double-width trunks, could not
-clear 1,096 Rect Only violations, since M4 and M5 allow only the widths of
+with 0 after passes 0 to 7 in 1 h 59 min. Run 21 repeated its counts pass by
+pass in 1 h 11 min on a quieter machine. Its wire is 19% on M2, 34% on M3, 27%
+on M4, 12% on M5 and 8% on M6 and M7. Run 18, with double-width trunks, could
+not clear 1,096 Rect Only violations, since M4 and M5 allow only the widths of
 their width tables (the record of runs 18 and 19).
 
 Correlation budget

@@ -85,16 +85,16 @@ commit d4ff79a, ended `SIGNOFF PASS` at `abalone_dpd`, and every script of
 min at 8 flow threads, 12 for the detailed router and 8 sign-off jobs, and
 `make handoff` and `make handoff-check` then passed on its database.
 `signoff/pending` is empty. The figures above come from d4ff79a's RTL and
-flow, which are those of runs 20 to 20c in content: run 21's detailed router
-repeated run 20's violation count pass by pass, and its ECO made run 20b's
-six edits.
+flow, which match run 20's stages and run 20c's ECO in content. Run 21's
+detailed router repeated run 20's violation counts pass by pass, and its ECO
+made run 20b's six edits.
 
 Since run 14, the clock rework of runs 15 to 17 met insertion, skew and the
 crossing pairs after routing (run 20), the trunk rule of 284b9f6 let the
-detailed router converge (0 violations after passes 0 to 7), setup at SS rose from
-+10.1 to +40.8 ps, and the ECO's slew split (bb442b5) and its held wires with
-their real ends (9ebde95, the record of run 20c) cleared electrical, drc and
-routing. The record of run 21 gives the release run, and the ABALONE-DPD
+detailed router converge (0 violations after passes 0 to 7), setup at SS rose
+from +10.1 to +40.8 ps, and the ECO's slew split (bb442b5) and its held wires
+with their real ends (9ebde95, the record of run 20c) cleared electrical, drc
+and routing. The record of run 21 gives the release run, and the ABALONE-DPD
 open items the state in full.
 
 Open items, each with the place of its detail:
@@ -187,10 +187,10 @@ nothing else of size should run beside it.
 CI (`.ci/run`, which runs `make ci`) starts the function checks in the
 background and runs the flow beside them, in its own variant, so that its
 database never stands in for the full flow's. `build/ci/times.log` gets each
-step's time. A clean clone of 3e8ebae passed in 15.3 minutes at the
-Makefile's 8 flow threads and 8 signoff jobs, and one of d4ff79a in 11.0
-minutes beside runs 20c and 21, at low priority with an empty HOME. How CI is arranged and what it
-takes are in the record of CI time.
+step's time. A clean clone of 3e8ebae passed in 15.3 minutes at the Makefile's
+8 flow threads and 8 signoff jobs, and one of d4ff79a in 11.0 minutes beside
+runs 20c and 21, at low priority with an empty HOME. How CI is arranged and
+what it takes are in the record of CI time.
 
 ## Layout of the repository
 
