@@ -22,10 +22,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The macros' views are typical only, so they carry twice the derate.
+# The macros' views are typical only, so they carry twice the derate. A hold
+# check takes the early check derate, so 1.10 on both sides makes every macro
+# setup and hold requirement 10% larger.
 set macro_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
 set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
+set_timing_derate -early -cell_check 1.10 $macro_cells
 set_timing_derate -late -cell_check 1.10 $macro_cells
 
 # test controls
