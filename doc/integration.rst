@@ -258,12 +258,12 @@ hold until two clk_rx edges after clk_rx starts.
 rst_n alone does the following (ABALONE-DPD interface, Where requests meet
 and Resets):
 
-- Up to four more samples leave the dac ports after rst_n falls. From the
-  fifth clk_core edge on, dac_valid is low and dac_i and dac_q are zero until
+- Up to five more samples leave the dac ports after rst_n falls. From the
+  sixth clk_core edge on, dac_valid is low and dac_i and dac_q are zero until
   the stream restarts after the release.
 - The divided clocks keep running, so every clk_half and clk_qtr register
-  sees the reset on its own edges. All three domains leave reset on one
-  clk_core edge, a clk_qtr rising edge, 15 clk_core cycles after rst_n rises.
+  sees the reset on its own edges. All three domains leave reset together on
+  the 14th clk_core rising edge after rst_n rises, a clk_qtr rising edge.
 - The region table returns to the identity. An adaptation in flight ends and
   STATUS.RESULT reads 0.
 - The solver then writes the identity into both coefficient buffers, which

@@ -69,9 +69,10 @@ A sample on tx_i, tx_q, tx_env and tx_valid at clk_core edge t appears on
 dac_i, dac_q, dac_env and dac_valid at edge t + 18. A sample with tx_valid low
 is processed as zero, so dac_i and dac_q are zero and dac_valid is low. Its
 envelope passes unchanged. The stream never stalls, and no register write
-changes the output except through a table load. After rst_n falls, up to four
-more samples leave the dac ports. From the fifth clk_core edge on, dac_valid is
-low and dac_i and dac_q are zero until the stream restarts after the release.
+changes the output except through a table load. After rst_n falls, up to five
+more samples leave the dac ports. From the sixth clk_core edge on, dac_valid is
+low and dac_i and dac_q are zero until the stream restarts with the sample
+taken at the 15th clk_core edge after rst_n rises.
 
 Registers
 ---------

@@ -326,15 +326,16 @@ releases. The second clear brings the dividers to a known phase even when rst_n
 has been low since power-up. A clear can lengthen a clk_half phase but never
 shortens one below a clk_core period, and every clk_half edge that half_phase
 announces happens. clk_qtr can have one short period of two or three clk_core
-cycles after the first clear, on the edge where the divided domains enter
+cycles after each clear. After the first clear it ends on the edge where the
+divided domains enter reset, and after the second while they are still in
 reset. The divided clocks keep running through the reset, so every clk_half
 and clk_qtr register sees it on its own edges, at least twice. The three
-domains leave reset on the same clk_core edge, which is a clk_qtr rising edge,
-15 clk_core cycles after rst_n rises. The domains enter reset on their own
-edges, clk_core on the fourth edge after rst_n falls at the latest, so up to four
-more output samples leave the dac ports after rst_n falls. From then on dac_valid is low
-and the dac outputs are zero. rst_n must be held low for at least
-8 clk_qtr periods (32 clk_core cycles), which leaves margin over the
+domains leave reset together on the 14th clk_core rising edge after rst_n
+rises, which is a clk_qtr rising edge. The domains enter reset on their own
+edges, clk_core on the fourth edge after rst_n falls at the latest, so up to
+five more output samples leave the dac ports after rst_n falls. From then on
+dac_valid is low and the dac outputs are zero. rst_n must be held low for at
+least 8 clk_qtr periods (32 clk_core cycles), which leaves margin over the
 synchronizer's own pulse-width limit.
 
 After rst_n the solver writes the identity into both coefficient buffers
