@@ -189,9 +189,9 @@ Findings
        that is in reset. The master hangs, or the access is lost.
      - high
      - AWREADY and ARREADY stay low for those addresses until READY rises, an
-       accepted access completes with SLVERR when rst_n asserts, and the
-       slave's own registers keep serving (ABALONE-DPD interface, Where
-       requests meet).
+       accepted access still open when the reset reaches the slave completes
+       with SLVERR, and the slave's own registers keep serving (ABALONE-DPD
+       interface, Where requests meet).
      - bench run test=reset_core with COEF reads and START writes in flight,
        AXI protocol checks on the master side
      - passed (bench)

@@ -269,13 +269,16 @@ and Resets):
 - The solver then writes the identity into both coefficient buffers, which
   takes 64 clk_qtr cycles (228 ns), and STATUS.READY rises.
 - The AXI4-Lite slave keeps serving its own registers, which keep their
-  values. A START or COEF access that is already accepted completes with
-  SLVERR. A new one waits with AWREADY or ARREADY low until READY rises.
+  values, and COEF writes. A COEF read or START write that the master sees
+  answered by the sixth clk_core edge after rst_n falls completes with OKAY,
+  and one still open after that edge completes with SLVERR. A new one waits
+  with AWREADY or ARREADY low until READY rises.
 
 s_axi_aresetn alone returns the thresholds, LAMBDA, LOOP_DELAY, SWEEPS and
 STATUS.START_IGNORED to their reset values and drops any access in flight.
-AWREADY and ARREADY stay low while it is held and rise in the first clk_half
-cycle after the synchronizer releases. An adaptation in flight goes on with
+AWREADY and ARREADY stay low while it is held. They rise in the first
+clk_half cycle after the synchronizer releases, or, while READY is low, in the
+clk_half cycle after a request appears. An adaptation in flight goes on with
 its own snapshot, and the next one starts from the identity if the reset
 thresholds differ from those the coefficients were solved for.
 

@@ -165,13 +165,13 @@ Where requests meet
    * - rst_n during an adaptation
      - The adaptation ends. RESULT reads 0, the table is the identity again, and the registers keep their values.
    * - rst_n during a COEF read or a START write
-     - An accepted access completes with SLVERR. A new one waits, with AWREADY or ARREADY low, until READY rises.
+     - An accepted access that the master sees answered by the sixth clk_core edge after rst_n falls completes with OKAY. Such a COEF read returns the coefficient from before the reset, and the reset ends any adaptation that such a START began. An access still open after that edge completes with SLVERR. A new one waits, with AWREADY or ARREADY low, until READY rises.
    * - rst_n alone
-     - The slave keeps serving every other register.
+     - The slave keeps serving every other access, COEF writes included.
    * - s_axi_aresetn during an adaptation
      - The registers return to their reset values and the slave drops any access in flight. The adaptation goes on with its snapshot.
    * - s_axi_aresetn alone
-     - AWREADY and ARREADY stay low while it is held and rise in the first clk_half cycle after the synchronizer releases.
+     - AWREADY and ARREADY stay low while it is held. They rise in the first clk_half cycle after the synchronizer releases, or, while READY is low, in the clk_half cycle after a request appears (a START or a COEF read still waits for READY).
    * - The first access after either reset
      - Served normally.
 
