@@ -79,7 +79,8 @@ Registers
 
 Addresses are byte addresses, and bits 1:0 are ignored. Unlisted addresses answer
 SLVERR and read zero. Writes to read-only registers are ignored with OKAY.
-s_axi_wstrb selects the bytes written.
+s_axi_wstrb selects the bytes written. Bits outside the fields read 0 and
+ignore writes.
 
 ======= ========== ======= ========== ====================================================
 address name       access  reset      fields
@@ -94,7 +95,9 @@ address name       access  reset      fields
 0x030   LAMBDA     RW      0x000400   [23:0] diagonal load
 0x034   LOOP_DELAY RW      0          [4:0] D, clk_core cycles
 0x038   SWEEPS     RW      4          [3:0] Gauss-Seidel sweeps
-0x03C   ACC_CYCLES RO      0          [23:0] clk_half cycles of the last accumulation
+0x03C   ACC_CYCLES RO      0          [23:0] clk_half cycles of the last accumulation,
+                                      reads 0 from the start of PHASE 2 and counts up
+                                      during the block
 0x100   COEF0      RO      0x00001000 [15:0] I, [31:16] Q, each sign-extended from 14 bits
 ...     ...        ...     ...        COEFk at 0x100 + 4k
 0x164   COEF25     RO      0          coefficient 25
@@ -109,7 +112,8 @@ bits  name           acc    meaning
 1     READY          RO     the adaptation logic is out of reset and filled
 4:2   PHASE          RO     0 idle, 1 capture, 2 accumulate, 3 solve and load
 10:8  RESULT         RO     last adaptation: 0 none, 1 done, 2 thresholds refused,
-                            3 lambda refused, 4 capture aborted
+                            3 lambda refused, 4 capture aborted, reads 0 while
+                            BUSY is set
 12    START_IGNORED  W1C    a START came while BUSY was set
 13    IDENTITY_START RO     the last solve started from the identity
 ===== ============== ====== =====================================================
@@ -124,8 +128,9 @@ An adaptation
 
 Firmware writes the thresholds, LAMBDA, LOOP_DELAY and SWEEPS, then writes
 START. The adaptation snapshots all four at once and refuses to start, with
-RESULT 2, unless T1 < T2 < ... < T7, or with RESULT 3 if LAMBDA is zero. A
-refused START leaves BUSY low. Otherwise BUSY rises and PHASE steps through:
+RESULT 2, unless T1 < T2 < ... < T7, or with RESULT 3 if LAMBDA is zero
+(RESULT 2 where both apply). A refused START leaves BUSY low. Otherwise BUSY
+rises and PHASE steps through:
 
 1. capture: PHASE reads 1 once the capture unit is armed. The block starts at
    the first clk_core cycle after that in which dac_valid is high and takes
@@ -136,8 +141,9 @@ refused START leaves BUSY low. Otherwise BUSY rises and PHASE steps through:
    two lanes it is at most 210 x 1024.
 3. solve and load: the sweeps, the table build and the load.
 
-BUSY then falls with RESULT 1. The capture unit, the solver and the shadow
-table use only the snapshot.
+BUSY then falls with RESULT 1. A STATUS read accepted after a START's write
+response shows that START's outcome. The capture unit, the solver and the
+shadow table use only the snapshot.
 
 Where requests meet
 -------------------

@@ -161,14 +161,16 @@ Capture
 The reference stream is the predistorter output (dac_i, dac_q) and the
 feedback stream is fb_i, fb_q. Slot k (0 to 1023) pairs:
 
-- reference sample x_k = dac output at cycle c0 + k;
-- envelope e8_k = dac_env[9:2] at cycle c0 + k;
-- feedback y_k = fb at cycle c0 + D + k, where D is the loop delay (0 to 31).
+- reference sample x_k = (dac_i, dac_q) as the receiver samples it at
+  clk_core edge c0 + k;
+- envelope e8_k = dac_env[9:2] as the receiver samples it at edge c0 + k;
+- feedback y_k = fb as the block samples it at edge c0 + D + k, where D is the
+  loop delay (0 to 31).
 
-c0 is the first clk_core cycle after the capture unit is armed in which
-dac_valid is high. dac_valid must then be high for 1024 consecutive cycles and
-fb_valid in each of the 1024 feedback cycles. A low cycle in either aborts the
-adaptation (result code 4) and leaves the table and coefficients as they were.
+c0 is the first edge after the capture unit is armed at which dac_valid is
+high. dac_valid must then be high at 1024 consecutive edges and fb_valid at
+each of the 1024 feedback edges, or the adaptation aborts (result code 4) and
+leaves the table and coefficients as they were.
 
 ========= ========================== ===========================================
 macro     slot k is in               32-bit slot
