@@ -386,7 +386,7 @@ The static drop is measured from the block's M8 and M9 pins, so it is the
 block's own share. The top's drop up to those pins adds to it at every cell.
 
 ===== ================ ====================== ==============================
-rail  limit            run 21                left under the limit
+rail  limit            run 21                 left under the limit
 ===== ================ ====================== ==============================
 VDD   2% (12.6 mV)     1.62% (10.2 mV)        0.38% (2.4 mV)
 VSS   2% (12.6 mV)     1.49% (9.41 mV)        0.51% (3.2 mV)
