@@ -231,12 +231,7 @@ therefore stays in step through rst_n and needs no reset from it.
 Both directions are then timed as the constraints give them, launched on a
 clk_half rising edge with 890 ps of the 1,778 ps period outside the block.
 The minimum delay of 0 ps on the inputs covers a master whose clock-to-output
-is shorter than the clock skew between it and the block. An earlier issue of
-the interface had the master change on the clk_core edge that starts the
-marked cycle, which would have left it the inputs' setup slack plus 1 ps
-(276.7 ps at SS in func in run 14e, at ``s_axi_wvalid`` into
-``u_axi_regs/w_data[16]``) instead of 890 ps (ABALONE-DPD design review,
-R26).
+is shorter than the clock skew between it and the block.
 
 Resets
 ------
