@@ -471,8 +471,11 @@ What was not checked
 Open items
 ----------
 
-- Hold at FF has 4.7 ps of margin in run 21, in func and in shift. The
-  top's flat STA may see it move with its own parasitics and clock arrivals.
+- Hold at FF has 4.7 ps of margin in run 21, in func and in shift, with the
+  macros' hold checks carrying no derate. With their 10% derate, which the SDCs
+  carry since e2cdb05, the release misses it by 0.3 ps at
+  ``u_bank1/u_macro/wen_in`` (the record of run 22). The top's flat STA may
+  also see it move with its own parasitics and clock arrivals.
 - The GDS holds no layout for the nine macros. The top must merge its own
   views of fakeram_256x64, fakeregfile_128x64 and fakeram7_64x28, or treat
   them as black boxes in its DRC and LVS.

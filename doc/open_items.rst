@@ -15,8 +15,10 @@ capacitance limit, routing only the changed nets.
 
 Run 21, the release run of release 1.0, is one ``make signoff`` from a clean
 checkout of d4ff79a with an empty ``build/``. It ended ``SIGNOFF PASS`` at
-``abalone_dpd`` and every script of ``make signoff`` passed, and
-``signoff/pending`` is empty. Setup in func at SS met by +40.8 ps and hold at
+``abalone_dpd`` and every script of ``make signoff`` passed, under SDCs
+whose macro hold checks carried no derate. With that derate (e2cdb05) its
+layout misses hold at FF by 0.3 ps, and ``signoff/pending`` holds the two
+rows (Hold at FF below). Setup in func at SS met by +40.8 ps and hold at
 FF by +4.7 ps, and every row of our clock report was met after routing at SS
 and FF in both modes. The runs before it closed the classes one by one. Run
 20, the same stages, failed electrical alone, on 103 pins of two routed nets
@@ -88,8 +90,14 @@ configuration (the record of runs 13 and 14).
 Hold at FF
 ~~~~~~~~~~
 
-Hold at FF met by +4.7 ps in run 20 in both modes, with no delay cell from the
-ECO. Run 14 missed it by 0.9 ps on a scan link between two gated branches,
+The macro hold checks carry the 10% derate of the macros' typical-only views
+since e2cdb05. Sign-off's slack check on release 1.0's routed database with
+it fails hold at FF by 0.3 ps in both modes, at ``u_bank1/u_macro/wen_in``,
+and nine macro inputs stand under 5 ps (the record of run 22). Without the
+derate, hold at FF met by +4.7 ps in runs 20 and 21 in both modes, with no
+delay cell from the ECO. Run 22 repairs hold against the derate, and its ECO
+stage failed on 20 violations (18 M2 shorts) left by the cut-down route of
+its eleven edits, so it has no sign-off figure. Run 14 missed it by 0.9 ps on a scan link between two gated branches,
 which run 14e mended with one delay cell. Since 0a3b562 the chains are stitched
 again after the tree, by clock gate, leaf and location, so that such links are
 few.

@@ -30,6 +30,11 @@ clk_half to clk_half       2,174  +65.0      +32.2     +787.4     +4.7      ``u_
 clk_qtr to clk_qtr         2,907  +2,127.1   +37.6     +2,718.5   +7.4      ``u_coef/u_macro/addr_in[5]``
 ========================== ====== ========== ========= ========== ========= ================================================
 
+These figures take the macros' hold checks without the 10% derate that the
+SDCs carry since e2cdb05. With it, the clk_half to clk_half row's FF hold is
+-0.3 ps at the same pin, and clk_qtr to clk_qtr's +2.4 ps (the record of run
+22).
+
 ``starts`` counts the launching clock's registers with a path into the
 capturing clock. Every crossing direction is met at both corners
 (``slack_table: every crossing direction met``). The least margin between

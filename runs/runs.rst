@@ -38,6 +38,8 @@ run   stage      commit       WNS       TNS        hold WNS  overflow   DRC     
 20b   sign-off   aee3819      +40.8     0          +4.7      0          22        18,161       r20_closing
 20c   sign-off   3418551      +40.8     0          +4.7      0          0         \-           r20c_eco_spacing
 21    sign-off   d4ff79a      +40.8     0          +4.7      0          0         18,161       r21_release
+22a   routing    d4ff79a      -25.1     \-         -0.3      0          0         \-           r22_macro_hold_derate
+22    routing    e2cdb05      \-        \-         \-        0          0         \-           r22_macro_hold_derate
 ===== ========== ============ ========= ========== ========= ========== ========= ============ ======================
 
 Run 1a is LANES 1 and run 1b LANES 2, on the RTL of the working tree after
@@ -167,3 +169,11 @@ Run 21 is the release run, ``make signoff`` from a clean clone of d4ff79a with
 an empty ``build/``, then ``make handoff``. Its slack is sign-off's, its DRC
 count the router's and sign-off's drc and routing checks, and its area
 sign-off's cell area. It ended ``SIGNOFF PASS``.
+
+Run 22a rebuilds release 1.0 from a clean clone of d4ff79a through detailed
+routing. Its slack is sign-off's slack check on that routed database, before
+the ECO, with the SDCs of e2cdb05, whose macro hold checks carry the 10%
+derate, and its DRC count the router's. Run 22 is ``make signoff`` from a
+clean clone of e2cdb05. Its ECO stage failed, on 20 violations left by the
+cut-down route of its edits, so its only figures are the router's (0
+violations after passes 0 to 7) and global route's overflow.

@@ -32,9 +32,9 @@ The macros' views are typical only.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` at `abalone_dpd`: 29 checks passed, and frozen, antenna, rebuilt, levels and faults had nothing to judge | run 21, signoff |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` at `abalone_dpd` under the SDCs of d4ff79a, whose macro hold checks carried no derate. With the derate (e2cdb05), sign-off's slack check fails hold at FF on the release's routed database: not signed off | run 21, signoff; run 22a, signoff slack |
 | period, clk_core | 889 ps at SS | setup +40.8 ps in func at SS, +189.0 at TT, +233.9 at FF, and +783.4, +789.4 and +791.9 in shift: met | run 21, signoff slack |
-| hold, both modes | 0 ps at SS and FF | +32.2, +16.2 and +4.7 ps at SS, TT and FF in func, and +21.2, +16.2 and +4.7 in shift: met | run 21, signoff slack |
+| hold, both modes | 0 ps at SS and FF | -0.3 ps at FF in func and in shift at u_bank1/u_macro/wen_in, with the macros' 10% hold derate: missed. Without it, +32.2, +16.2 and +4.7 ps at SS, TT and FF in func, and +21.2, +16.2 and +4.7 in shift | run 22a, signoff slack; run 21, signoff slack |
 | electrical limits | Liberty's slew and capacitance | 0 pins over their slew or capacitance limit in either mode at SS, TT and FF, the worst slew 318.4 ps at SS against 320: met | run 21, signoff electrical |
 | insertion delay | 350 ps for clk_core and clk_rx, 420 ps for clk_half and clk_qtr, at SS and FF | maximum 338.3, 362.6, 364.1 and 224.0 ps at SS in func (clk_core, clk_half, clk_qtr, clk_rx), 228.6, 232.1, 237.9 and 159.4 at FF: met | run 21, clock report |
 | skew within a clock | 80 ps | 48.6, 59.8, 52.5 and 8.9 ps at SS, 43.3, 36.9, 40.9 and 8.4 at FF, the same in shift: met | run 21, clock report |
@@ -79,15 +79,21 @@ fourth.
 
 ## State
 
-The block is signed off. Run 21, one `make signoff` from a clean checkout of
-commit d4ff79a, ended `SIGNOFF PASS` at `abalone_dpd`, and every script of
-`make signoff` passed beside it (`signoff steps all passed`). It took 3 h 57
-min at 8 flow threads, 12 for the detailed router and 8 sign-off jobs, and
-`make handoff` and `make handoff-check` then passed on its database.
-`signoff/pending` is empty. The figures above come from d4ff79a's RTL and
-flow, which match run 20's stages and run 20c's ECO in content. Run 21's
-detailed router repeated run 20's violation counts pass by pass, and its ECO
-made run 20b's six edits.
+The block is not signed off. The specification gives the macros' timing a
+10% derate, since their views are typical only, and until e2cdb05 the SDCs
+left it off the macros' hold checks. With it, each macro hold requirement is
+55 ps instead of the kit's 50, and sign-off's slack check on the release's
+routed database (run 22a) fails hold at FF by 0.3 ps in both modes, at
+u_bank1/u_macro/wen_in. `signoff/pending` holds the two rows. Run 22, the
+flow of e2cdb05 from a clean checkout, repairs hold against the derate from
+the tree stage on. Its detailed router left 0 violations, but its ECO stage
+failed: the cut-down route of its eleven edits left 20 violations, so the
+run has no final stage and no sign-off (the record of run 22).
+
+Release 1.0, run 21, ended `SIGNOFF PASS` at `abalone_dpd` under the SDCs
+of d4ff79a, and every script of `make signoff` passed beside it. It took 3 h
+57 min at 8 flow threads, 12 for the detailed router and 8 sign-off jobs.
+The other figures above are its own, and come from d4ff79a's RTL and flow.
 
 Since run 14, the clock rework of runs 15 to 17 met insertion, skew and the
 crossing pairs after routing (run 20), the trunk rule of 284b9f6 let the
@@ -103,7 +109,10 @@ Open items, each with the place of its detail:
   against the 36 GB aimed at (open items, Detailed routing).
 - 50 core to half and 176 qtr to core crossing pairs stand over the 40 ps aim
   at SS, inside the 80 ps target (open items, Clock trees).
-- Hold at FF has +4.7 ps. The flow's hold repair loads both corners in one
+- Hold at FF misses by 0.3 ps on the release's layout with the macros' hold
+  derate. Run 22, which repairs against it, failed in its ECO stage on 20
+  violations left by the cut-down route (the record of run 22).
+- The flow's hold repair loads both corners in one
   session, which may add buffers for misses that sign-off does not see (open
   items, Hold at FF).
 - The ECO's slew step stops with EST-0104 when setup sizing has resized
@@ -130,7 +139,8 @@ Open items, each with the place of its detail:
 
 ## Release 1.0
 
-Release 1.0 is commit d4ff79a, built by run 21: `make signoff` from a clean
+Release 1.0 predates the macros' hold derate, and misses hold at FF by 0.3 ps
+with it (run 22a). Release 1.0 is commit d4ff79a, built by run 21: `make signoff` from a clean
 checkout with an empty `build/`, then `make handoff` and `make handoff-check`
 on its database. Its verdict is `SIGNOFF PASS` at `abalone_dpd`, with setup
 +40.8 ps at SS and hold +4.7 ps at FF in func, 0 DRC and routing violations,
