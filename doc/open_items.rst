@@ -97,8 +97,10 @@ and nine macro inputs stand under 5 ps (the record of run 22). Without the
 derate, hold at FF met by +4.7 ps in runs 20 and 21 in both modes, with no
 delay cell from the ECO. Run 22 repairs hold against the derate, and its ECO
 stage failed on 20 violations (18 M2 shorts) left by the cut-down route of
-its eleven edits, so it has no sign-off figure. Run 14 missed it by 0.9 ps on a scan link between two gated branches,
-which run 14e mended with one delay cell. Since 0a3b562 the chains are stitched
+its eleven edits, so it has no sign-off figure.
+
+Run 14 missed hold at FF by 0.9 ps on a scan link between two gated
+branches, which run 14e mended with one delay cell. Since 0a3b562 the chains are stitched
 again after the tree, by clock gate, leaf and location, so that such links are
 few.
 

@@ -45,8 +45,8 @@ endpoints under 5 ps                1               9
 
 With the derate, the worst endpoints are ``u_bank1/u_macro/wen_in`` at -0.27
 ps, ``u_bank2/u_macro/wdata_in[42]`` and ``[49]`` at +3.22 ps,
-``u_coef/u_macro/addr_in[5]`` at +2.36 ps, and six more ``u_bank2`` inputs
-between +4.58 and +4.77 ps. Without it, the first is the release's +4.7 ps.
+``u_coef/u_macro/addr_in[5]`` at +2.36 ps, four more ``u_bank2`` inputs
+between +4.58 and +4.77 ps, and ``u_coef/u_macro/addr_in[2]`` at +4.72 ps. Without it, the first is the release's +4.7 ps.
 
 Run 22: the flow with the derate
 --------------------------------
@@ -70,14 +70,14 @@ route      6,762      33,184, 4,620, 3,147, 209, 50, 12, 12 and 0 violations
 ========== ========== ===================================================
 
 The stages ran on a machine slower than run 21's (run 22a's router took 104
-minutes against 77 for the same passes), and the first five beside run 22a.
+minutes against 77 for the same passes), and the first six beside run 22a.
 
 The ECO's vt step swapped 19 cells to SLVT and its guard took none back. Its
 cells step listed 11 edits: one delay cell ahead of
 ``u_solver/operand_a_re[25]`` SI, nine slew splits and one wider NOR2. The
 cut-down route left 2 shorts (one on M2, one on M3), and the stage routed
-again with the 38 nets that cross the edited cells released, as it is
-written to. That route took 1,306 s and left 20 violations (18 shorts on M2,
+again with the nets that cross the edited cells on M2 released, 38 nets in
+all, as it is written to. That route took 1,306 s and left 20 violations (18 shorts on M2,
 2 spacing on M3)::
 
     eco_cells_route: the router leaves 20 violations

@@ -112,9 +112,8 @@ Open items, each with the place of its detail:
 - Hold at FF misses by 0.3 ps on the release's layout with the macros' hold
   derate. Run 22, which repairs against it, failed in its ECO stage on 20
   violations left by the cut-down route (the record of run 22).
-- The flow's hold repair loads both corners in one
-  session, which may add buffers for misses that sign-off does not see (open
-  items, Hold at FF).
+- The flow's hold repair loads both corners in one session, which may add
+  buffers for misses that sign-off does not see (open items, Hold at FF).
 - The ECO's slew step stops with EST-0104 when setup sizing has resized
   cells in the same session, seen only in a trial with the setup trigger
   raised (open items, Hold at FF).
@@ -139,10 +138,10 @@ Open items, each with the place of its detail:
 
 ## Release 1.0
 
-Release 1.0 predates the macros' hold derate, and misses hold at FF by 0.3 ps
-with it (run 22a). Release 1.0 is commit d4ff79a, built by run 21: `make signoff` from a clean
-checkout with an empty `build/`, then `make handoff` and `make handoff-check`
-on its database. Its verdict is `SIGNOFF PASS` at `abalone_dpd`, with setup
+Release 1.0 predates the macros' hold derate, and misses hold at FF by 0.3
+ps with it (run 22a). It is commit d4ff79a, built by run 21: `make signoff`
+from a clean checkout with an empty `build/`, then `make handoff` and `make
+handoff-check` on its database. Its verdict is `SIGNOFF PASS` at `abalone_dpd`, with setup
 +40.8 ps at SS and hold +4.7 ps at FF in func, 0 DRC and routing violations,
 IR drop 1.62% and the die at 39,244 um2 (the table above). The two
 deliverable results, the worst-slack table and the divider phases, are run
