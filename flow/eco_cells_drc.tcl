@@ -12,17 +12,28 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # the ECO's nets and cells
+# ABALONE_ECO_RELEASED names the list of the nets that the route released and
+# routed again beside the ECO's own; their new wires are checked in the same way.
 set names {}
-set handle [open $::env(RESULTS_DIR)/$::env(ABALONE_ECO_NETS)]
-foreach line [split [read $handle] "\n"] {
-    if {[string trim $line] eq ""} continue
-    set net [$block findNet [lindex $line 0]]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-        error "eco_cells_drc: [lindex $line 0] is not a routed net of the database"
+set lists [list $::env(RESULTS_DIR)/$::env(ABALONE_ECO_NETS)]
+if {[info exists ::env(ABALONE_ECO_RELEASED)]} {
+    if {![file exists $::env(RESULTS_DIR)/$::env(ABALONE_ECO_RELEASED)]} {
+        error "eco_cells_drc: the list of released nets $::env(RESULTS_DIR)/$::env(ABALONE_ECO_RELEASED) is missing"
     }
-    dict set names net:[string map {\\ {}} [$net getName]] $net
+    lappend lists $::env(RESULTS_DIR)/$::env(ABALONE_ECO_RELEASED)
 }
-close $handle
+foreach list_file $lists {
+    set handle [open $list_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[string trim $line] eq ""} continue
+        set net [$block findNet [lindex $line 0]]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            error "eco_cells_drc: [lindex $line 0] is not a routed net of the database"
+        }
+        dict set names net:[string map {\\ {}} [$net getName]] $net
+    }
+    close $handle
+}
 if {![dict size $names]} {
     error "eco_cells_drc: no routed nets listed"
 }
@@ -115,17 +126,22 @@ foreach size_um {13 17 21} {
     puts "eco_cells_drc: $size_um um check: $total markers in the window"
 }
 file copy -force [file rootname $report]_13.rpt $report
+# The markers that count go to a report of their own, in the checker's
+# format, from which a next route releases the nets around them.
 set ours 0
+set ours_handle [open [file rootname $report]_ours.rpt w]
 dict for {key checks} $found {
     lassign $key type layer box sources
     set checks [lsort -unique $checks]
     if {[llength $checks] >= 2} {
         incr ours
+        puts $ours_handle "violation type: $type\n\tsrcs: $sources\n\tbbox = $box on Layer $layer"
         puts "eco_cells_drc: $type on $layer at $box, $sources, in the [join $checks {, }] um checks"
     } else {
         puts "eco_cells_drc: taken as an edge of the checker's area: $type on $layer at $box, $sources, in the $checks um check only"
     }
 }
+close $ours_handle
 puts "eco_cells_drc: $ours markers at the ECO's nets and cells, $all markers in the window in the three checks"
 if {$ours} {
     error "eco_cells_drc: $ours markers at the ECO's nets and cells"

@@ -34,6 +34,7 @@ proc shape_box {shape} {
 }
 
 # nets crossing the edited cells
+set released {}
 # With ABALONE_ECO_RELEASE set to 1, the nets whose wires on M1 or M2 cross an
 # edited cell are routed again too, rather than held.
 if {[info exists ::env(ABALONE_ECO_RELEASE)] && $::env(ABALONE_ECO_RELEASE)} {
@@ -61,12 +62,91 @@ if {[info exists ::env(ABALONE_ECO_RELEASE)] && $::env(ABALONE_ECO_RELEASE)} {
                 if {[llength $shape] == 5 && [lindex $shape 0] in {M1 M2} && [overlaps $cell_box {*}[lrange $shape 1 4]]} {
                     odb::dbWire_destroy [$net getWire]
                     dict set routed [$net getName] $net
+                    lappend released [$net getName]
                     puts "eco_cells_route: [$net getName] crosses [$inst getName] on [lindex $shape 0] and is routed again"
                     break
                 }
             }
         }
     }
+}
+
+# nets at the markers of the earlier attempts
+# ABALONE_ECO_MARKERS lists reports of earlier attempts in the checker's
+# format: the router's own, or the markers that eco_cells_drc.tcl held
+# against the ECO. Each signal net with a wire on the marker's layer within
+# 0.5 um of it, or a via to that layer, is routed again too, rather than held,
+# since a held wire there is what left the router no legal way. Wires on other
+# layers stay held: at 1 um on every layer, run 22's 20 markers released 672
+# nets, most of them long table nets passing above. Run 22's edits left the router 2 and then 20
+# shorts, all on M2 among scan flops whose SE pins take 1 um of M2 each, away
+# from the edited cells. Clock nets stay held: their trees were timed as
+# routed, so the ECO's nets go round them.
+if {[info exists ::env(ABALONE_ECO_MARKERS)] && [string trim $::env(ABALONE_ECO_MARKERS)] ne ""} {
+    set reach [expr {$dbu / 2}]
+    set marks {}
+    foreach file $::env(ABALONE_ECO_MARKERS) {
+        set path $::env(REPORTS_DIR)/$file
+        if {![file exists $path]} {
+            error "eco_cells_route: the marker report $path is missing"
+        }
+        set handle [open $path]
+        set text [read $handle]
+        close $handle
+        set found [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text]
+        set count [regexp -all {violation type:} $text]
+        if {$count * 6 != [llength $found]} {
+            error "eco_cells_route: $path lists $count markers and [expr {[llength $found] / 6}] boxes were read"
+        }
+        foreach {- mx1 my1 mx2 my2 layer} $found {
+            if {[$tech findLayer $layer] eq "NULL"} {
+                error "eco_cells_route: a marker in $path is on $layer, which the kit does not have"
+            }
+            lappend marks [list [expr {round($mx1 * $dbu) - $reach}] [expr {round($my1 * $dbu) - $reach}] \
+                [expr {round($mx2 * $dbu) + $reach}] [expr {round($my2 * $dbu) + $reach}] $layer]
+        }
+        puts "eco_cells_route: $count markers read from $file"
+    }
+    if {![llength $marks]} {
+        error "eco_cells_route: marker reports given but no marker in them"
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $routed [$net getName]] || [$net getWire] eq "NULL" ||
+            [$net getSigType] eq "CLOCK"} continue
+        set pins [$net getTermBBox]
+        set near {}
+        foreach mark $marks {
+            if {[overlaps [lrange $mark 0 3] [expr {[$pins xMin] - 10 * $dbu}] [expr {[$pins yMin] - 10 * $dbu}] \
+                    [expr {[$pins xMax] + 10 * $dbu}] [expr {[$pins yMax] + 10 * $dbu}]]} {
+                lappend near $mark
+            }
+        }
+        if {![llength $near]} continue
+        set hit 0
+        foreach shape [eco_wire_shapes [$net getWire]] {
+            if {[llength $shape] == 5} {
+                set layers [list [lindex $shape 0]]
+            } else {
+                set via [lindex $shape 0]
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            }
+            set box [shape_box $shape]
+            foreach mark $near {
+                if {[lindex $mark 4] in $layers && [overlaps [lrange $mark 0 3] {*}$box]} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} break
+        }
+        if {$hit} {
+            odb::dbWire_destroy [$net getWire]
+            dict set routed [$net getName] $net
+            lappend released [$net getName]
+            puts "eco_cells_route: [$net getName] lies at a marker of an earlier attempt and is routed again"
+        }
+    }
+    puts "eco_cells_route: [llength $released] nets released at [llength $marks] markers"
 }
 
 # the window
@@ -205,5 +285,11 @@ set violations [regexp -all {violation type:} [read $handle]]
 close $handle
 puts "eco_cells_route: the router leaves $violations violations"
 
-# Only the routed nets leave this session, as DEF for eco_cells_splice.tcl.
+# Only the routed nets leave this session, as DEF for eco_cells_splice.tcl,
+# with the list of the nets released here for eco_cells_drc.tcl.
 write_def $::env(RESULTS_DIR)/$::env(ABALONE_ECO_DEF)
+set handle [open $::env(RESULTS_DIR)/$::env(ABALONE_ECO_DEF).released w]
+foreach name $released {
+    puts $handle [list $name]
+}
+close $handle

@@ -11,6 +11,7 @@ FLOW_WORK    := $(PROJECT_DIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/abalone_dpd/$(FLOW_VARIANT)
 FLOW_STAMPS  := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/abalone_dpd/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/abalone_dpd/$(FLOW_VARIANT)
 
 # The macros come from the kit's Liberty and LEF, so their simulation models stay out.
 RTL_FILES ?= $(filter-out %/fakeram%.v %/fakeregfile%.v,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.v)))
@@ -184,10 +185,12 @@ eco: route
 # routes are written into the database, and the detailed router's checker
 # looks at them there among their real neighbours (eco_cells_drc.tcl). Where
 # the router leaves violations or the checker finds a marker at the ECO's nets
-# or cells, the route is made again with the nets that cross an edited cell on
-# M1 or M2 routed too. The check extracts the result and fails, in any mode or
-# corner, on a routing violation, a pin over its slew or capacitance limit, or
-# an edited pin that still misses.
+# or cells, the route is made again with the signal nets that have a wire at
+# one of the markers found so far (within 0.5 um on its layer) routed too, and
+# a third time with the nets that cross an edited cell on M1 or M2 as well.
+# The check extracts the result and fails, in any mode or corner, on a routing
+# violation, a pin over its slew or capacitance limit, or an edited pin that
+# still misses.
 ECO_STEPS ?= vt cells
 ECO_SPEF = $(if $(filter vt,$(ECO_STEPS)),5_5_eco_vt.spef,5_7_eco_cells_before.spef)
 ECO_PASSES = fast:func fast:shift slow:func slow:shift
@@ -226,25 +229,32 @@ ECO_COMMANDS = rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_5_eco_vt.odb 
                 ABALONE_ECO_EDITS=5_7_eco_cells.edits ABALONE_ECO_NETS=5_7_eco_cells.nets; \
              $(FLOW_TCL) $(FLOW_DIR)/eco_cells_apply.tcl) 2>&1 | tee $(FLOW_LOGS)/5_7_eco_cells_apply.log; \
             test -f $(FLOW_RESULTS)/5_7_eco_cells_placed.odb || exit 1; \
-            for release in 0 1; do \
-                log=$(FLOW_LOGS)/5_7_eco_cells_route_$$release.log; \
-                rm -f $(FLOW_RESULTS)/5_7_eco_cells_route.def; \
+            markers=; \
+            for attempt in 0 1 2; do \
+                release=$$([ $$attempt = 2 ] && echo 1 || echo 0); \
+                log=$(FLOW_LOGS)/5_7_eco_cells_route_$$attempt.log; \
+                rm -f $(FLOW_RESULTS)/5_7_eco_cells_route.def $(FLOW_RESULTS)/5_7_eco_cells_route.def.released; \
                 (export ABALONE_ECO_IN=5_7_eco_cells_placed.odb ABALONE_ECO_NETS=5_7_eco_cells.nets \
                     ABALONE_ECO_EDITS=5_7_eco_cells.edits ABALONE_ECO_DEF=5_7_eco_cells_route.def \
-                    ABALONE_ECO_DRC=5_7_eco_cells_drc.rpt ABALONE_ECO_RELEASE=$$release; \
+                    ABALONE_ECO_DRC=5_7_eco_cells_drc.rpt ABALONE_ECO_RELEASE=$$release ABALONE_ECO_MARKERS="$$markers"; \
                  $(FLOW_TCL) $(FLOW_DIR)/eco_cells_route.tcl) 2>&1 | tee $$log; \
-                test -f $(FLOW_RESULTS)/5_7_eco_cells_route.def || exit 1; \
+                test -f $(FLOW_RESULTS)/5_7_eco_cells_route.def.released || exit 1; \
+                cp $(FLOW_REPORTS)/5_7_eco_cells_drc.rpt $(FLOW_REPORTS)/5_7_eco_cells_drc_$$attempt.rpt || exit 1; \
+                markers="$$markers 5_7_eco_cells_drc_$$attempt.rpt"; \
                 grep -q '^eco_cells_route: the router leaves 0 violations' $$log || continue; \
                 (export ABALONE_ECO_IN=5_7_eco_cells_placed.odb ABALONE_ECO_OUT=5_7_eco_cells.odb \
                     ABALONE_ECO_DEF=5_7_eco_cells_route.def; \
-                 $(FLOW_TCL) $(FLOW_DIR)/eco_cells_splice.tcl) 2>&1 | tee $(FLOW_LOGS)/5_7_eco_cells_splice_$$release.log; \
+                 $(FLOW_TCL) $(FLOW_DIR)/eco_cells_splice.tcl) 2>&1 | tee $(FLOW_LOGS)/5_7_eco_cells_splice_$$attempt.log; \
                 test -f $(FLOW_RESULTS)/5_7_eco_cells.odb || exit 1; \
-                log=$(FLOW_LOGS)/5_7_eco_cells_drc_$$release.log; \
+                log=$(FLOW_LOGS)/5_7_eco_cells_drc_$$attempt.log; \
                 (export ABALONE_ECO_IN=5_7_eco_cells.odb ABALONE_ECO_NETS=5_7_eco_cells.nets \
-                    ABALONE_ECO_EDITS=5_7_eco_cells.edits ABALONE_ECO_WINDOW_DRC=5_7_eco_cells_window_drc_$$release.rpt; \
+                    ABALONE_ECO_RELEASED=5_7_eco_cells_route.def.released \
+                    ABALONE_ECO_EDITS=5_7_eco_cells.edits ABALONE_ECO_WINDOW_DRC=5_7_eco_cells_window_drc_$$attempt.rpt; \
                  $(FLOW_TCL) $(FLOW_DIR)/eco_cells_drc.tcl) 2>&1 | tee $$log; \
                 grep -q '^eco_cells_drc: passed' $$log && break; \
                 rm -f $(FLOW_RESULTS)/5_7_eco_cells.odb; \
+                test -f $(FLOW_REPORTS)/5_7_eco_cells_window_drc_$${attempt}_ours.rpt || exit 1; \
+                markers="$$markers 5_7_eco_cells_window_drc_$${attempt}_ours.rpt"; \
             done; \
             test -f $(FLOW_RESULTS)/5_7_eco_cells.odb || exit 1; \
             for pass in slow:func $(filter-out slow:func,$(ECO_PASSES)); do \
