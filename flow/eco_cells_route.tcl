@@ -236,7 +236,8 @@ foreach net [$block getNets] {
     }
     # A special net with signal pins crashed the router at the end of its run
     # (a corrupted heap), so the held nets give up their pins, which the
-    # router then treats as pins of no net.
+    # router then treats as pins of no net. Those it does not route around,
+    # so each such pin is drawn again as a blockage below.
     $net clearGuides
     foreach iterm [$net getITerms] {
         $iterm disconnect
@@ -256,6 +257,27 @@ foreach inst [$block getInsts] {
         incr cells
     }
 }
+
+# The pins of no net as blockages
+# The router does not keep its wires off a pin that has no net: run 22's
+# first route ran an ECO net on M2 across a held scan flop's SE pin, whose M2
+# shape is 1 um long, and reported the short with that pin in each of its last
+# eight passes without moving the wire. A blockage over each shape of such a
+# pin on a routing layer is an obstacle that it does route around, with its
+# spacing, as it would round the pin of another net in the whole block.
+set blocked 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} continue
+        foreach pair [$iterm getGeometries] {
+            lassign $pair layer rect
+            if {[$layer getType] ne "ROUTING"} continue
+            odb::dbObstruction_create $block $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+            incr blocked
+        }
+    }
+}
+puts "eco_cells_route: $blocked pin shapes of no net drawn as blockages"
 
 # blockages that keep the new routes in the window
 lassign $window x1 y1 x2 y2
