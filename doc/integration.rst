@@ -1,7 +1,7 @@
 ABALONE-DPD integration notes
 =============================
 
-``abalone_dpd`` is one flat ASAP7 block of 279.157 um by 140.579 um (run 21),
+``abalone_dpd`` is one flat ASAP7 block of 279.157 um by 140.579 um (run 22b),
 with nine SRAM macros, one VDD and VSS pair, two functional clock inputs and a
 scan clock. Samples enter on the north edge and leave on the south edge, and
 a 129-bit receive bus crosses it from the west edge to the east edge along the
@@ -10,8 +10,8 @@ connect, clock, power and test the block. The ports, registers and their
 behaviour are specified in the ABALONE-DPD interface, and the reasons behind
 the floorplan and the clocks in the ABALONE-DPD specification.
 
-The block is signed off: run 21, the release run of release 1.0, ended
-``SIGNOFF PASS``. Figures come from run 21 unless another run is named, and
+The block is signed off: run 22b, the release run of release 1.1, ended
+``SIGNOFF PASS``. Figures come from run 22b unless another run is named, and
 the runs are recorded in ``runs/``.
 
 Placement
@@ -20,7 +20,7 @@ Placement
 The pins are placed for the block in R0, with the transmit source to the
 north, the DAC and the observation receiver to the south, and the receive
 chain's two neighbours to the west and the east. Positions below are in um
-from the die's south-west corner, in run 21's final database.
+from the die's south-west corner, in run 22b's final database.
 
 The real-time path fills the west of the die, and the nine macros stand east
 of it with a 2 um halo each. In each pair below the first instance is the
@@ -53,7 +53,7 @@ them over M4 and M6, so each pin's position must be taken from the abstract.
      - ports
      - dir
      - layer
-     - position (um, run 21)
+     - position (um, run 22b)
      - clock
      - budget outside
    * - north
@@ -163,7 +163,7 @@ Clock latency
 The table gives the late arrival at the register and macro clock pins,
 counted from the clock's own port, for each clock that a port is timed
 against. Arrivals are min / mean / max in ps, from the block's clock report on
-run 21's routed and extracted database. No TT figure was measured, because
+run 22b's routed and extracted database. No TT figure was measured, because
 the clock report runs at SS and FF only.
 
 .. list-table::
@@ -171,40 +171,40 @@ the clock report runs at SS and FF only.
    :widths: 28 24 24
 
    * - clock, from its port
-     - run 21, SS
-     - run 21, FF
+     - run 22b, SS
+     - run 22b, FF
    * - clk_core, from ``clk_core``
-     - 289.7 / 306.1 / 338.3
-     - 185.3 / 200.1 / 228.6
+     - 288.1 / 304.5 / 328.0
+     - 184.1 / 198.6 / 219.2
    * - clk_half, from ``clk_core``
-     - 302.8 / 325.2 / 362.6
-     - 195.2 / 206.8 / 232.1
+     - 302.1 / 326.1 / 363.0
+     - 195.9 / 207.7 / 232.4
    * - clk_qtr, from ``clk_core``
-     - 311.7 / 336.3 / 364.1
-     - 197.0 / 216.9 / 237.9
+     - 311.3 / 336.8 / 367.3
+     - 197.1 / 217.7 / 241.5
    * - clk_rx, from ``clk_rx``
-     - 215.1 / 219.6 / 224.0
-     - 151.0 / 155.2 / 159.4
+     - 209.1 / 212.9 / 217.0
+     - 146.3 / 150.0 / 154.0
    * - all registers, from ``scan_clk`` (shift)
-     - 411.9 / 491.9 / 543.6
-     - 291.9 / 326.9 / 361.6
+     - 412.0 / 489.7 / 545.1
+     - 292.9 / 325.2 / 363.9
 
 The mean is the figure that the top must balance. The logic outside that
 exchanges data with a port must be clocked at the moment the port's clock
 reaches the block's pin plus the block's mean latency for that clock, at
-every corner. For example, at SS in run 21, a register outside that drives
-``tx_i`` is clocked 306.1 ps after clk_core reaches the block's pin, and it
+every corner. For example, at SS in run 22b, a register outside that drives
+``tx_i`` is clocked 304.5 ps after clk_core reaches the block's pin, and it
 then has 400 ps for its clock-to-output and its wire. The same register at FF
-is clocked 200.1 ps after the pin, so the top's own tree must track the
+is clocked 198.6 ps after the pin, so the top's own tree must track the
 block's latency from one corner to the other, not only match it at one.
 
 Note that the AXI4-Lite master is clocked by clk_core but balanced against
-clk_half, whose registers stand 19.1 ps later than clk_core's at SS in run
-21 (325.2 against 306.1 ps) and 6.7 ps later at FF. The receive neighbours
-balance against clk_rx alone.
+clk_half, whose registers stand 21.6 ps later than clk_core's at SS in run
+22b (326.1 against 304.5 ps) and 9.1 ps later at FF (207.7 against
+198.6 ps). The receive neighbours balance against clk_rx alone.
 
 Insertion delay, skew and the crossing pairs meet their targets at SS and FF
-in both modes in run 21 (ABALONE-DPD specification, Clock trees). They are
+in both modes in run 22b (ABALONE-DPD specification, Clock trees). They are
 the block's own targets and do not change the budgets above.
 
 half_phase and the AXI4-Lite master
@@ -223,7 +223,7 @@ itself, which presents the same values to each clk_half edge.
 half_phase is driven from a copy of the dividers on the clk_core tree and is
 timed like the DAC outputs (490 ps on clk_core). It is correct from 12 clk_core
 edges into the power-up reset on, while rst_n is still low, in the gate-level
-divider-phase simulation of run 21's final netlist. rst_n does not stop the
+divider-phase simulation of run 22b's final netlist. rst_n does not stop the
 divided clocks, and its divider clear never cancels an edge that half_phase
 has announced (ABALONE-DPD specification, Clocks and resets). The master
 therefore stays in step through rst_n and needs no reset from it.
@@ -295,12 +295,12 @@ Scan
 There are eight chains, from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the
 south edge, each inside one clock domain, so no lockup latch is needed. Every
 register is on a chain except the two reset synchronizers and the two
-divider flops (ABALONE-DPD specification, Scan). Run 21, on later RTL, has
-16 more clk_core registers than run 14.
+divider flops (ABALONE-DPD specification, Scan). Run 22b, on later RTL than
+run 14, has 16 more clk_core registers.
 
-===== ========= ================================ ============== ==============
-chain domain    ports                            flops, run 14  flops, run 21
-===== ========= ================================ ============== ==============
+===== ========= ================================ ============== ===============
+chain domain    ports                            flops, run 14  flops, run 22b
+===== ========= ================================ ============== ===============
 0     clk_core  ``scan_in[0]``, ``scan_out[0]``  2,117          2,122
 1     clk_core  ``scan_in[1]``, ``scan_out[1]``  2,117          2,122
 2     clk_core  ``scan_in[2]``, ``scan_out[2]``  2,116          2,122
@@ -309,10 +309,10 @@ chain domain    ports                            flops, run 14  flops, run 21
 5     clk_qtr   ``scan_in[5]``, ``scan_out[5]``  1,454          1,454
 6     clk_qtr   ``scan_in[6]``, ``scan_out[6]``  1,454          1,454
 7     clk_rx    ``scan_in[7]``, ``scan_out[7]``  258            258
-===== ========= ================================ ============== ==============
+===== ========= ================================ ============== ===============
 
 A full load takes as many scan_clk cycles as the longest chain, 2,122 in run
-21 (21.2 us at 100 MHz). The scan flush on run 21's final netlist passed a
+22b (21.2 us at 100 MHz). The scan flush on run 22b's final netlist passed a
 pattern through all eight chains, each in exactly its length.
 
 ================= =========== ================================================================
@@ -331,7 +331,7 @@ control           functional  test
 
 In shift mode every port, scan_in and scan_out among them, is timed against
 scan_clk with 4 ns of its 10 ns outside on each side, counted from the mean
-scan_clk arrival at the registers (491.9 ps at SS in run 21). In functional
+scan_clk arrival at the registers (489.7 ps at SS in run 22b). In functional
 mode each scan port has half of its chain's clock period, a path that no
 functional transfer uses while scan_en is low.
 
@@ -343,7 +343,7 @@ rows' followpins, and M5, M6 and M7 straps cover the core and the macros.
 The block's supply pins are its M8 and M9 straps, which the top connects to.
 
 ===== ======= ========================= ======= ======== =========================================
-net   layer   direction                 straps  width    centre lines (run 21)
+net   layer   direction                 straps  width    centre lines (run 22b)
 ===== ======= ========================= ======= ======== =========================================
 VSS   M8      west to east, full width  13      1.6 um   y = 3.080 + 10.8 k, k = 0 to 12
 VDD   M8      west to east, full width  13      1.6 um   y = 6.280 + 10.8 k, k = 0 to 12
@@ -374,14 +374,14 @@ fakeram7_64x28 (coefficients)  1     1 mW       north-east, under the receive ba
 The specification gives the macros these draws, 29 mW in all, for the drop
 analysis. The banks draw the most for their area, and the worst drop is at
 ``u_bank1`` in the south-east corner. On the testbench's sustained workload
-the block drew 99.0 mW at SS in run 21 (about 157 mA at 0.63 V), 49.1 mW of
+the block drew 99.1 mW at SS in run 22b (about 157 mA at 0.63 V), 49.1 mW of
 it in the macros.
 
 The static drop is measured from the block's M8 and M9 pins, so it is the
 block's own share. The top's drop up to those pins adds to it at every cell.
 
 ===== ================ ====================== ==============================
-rail  limit            run 21                 left under the limit
+rail  limit            run 22b                left under the limit
 ===== ================ ====================== ==============================
 VDD   2% (12.6 mV)     1.62% (10.2 mV)        0.38% (2.4 mV)
 VSS   2% (12.6 mV)     1.49% (9.41 mV)        0.51% (3.2 mV)
@@ -397,12 +397,13 @@ to north on M9.
 
 The receive band is the top 12 um of the core, from y = 127.32 to 139.32 um,
 along the whole north edge. The block carries the receive bus through it on
-M4 and M6, with the first stage within 8 um of the west pins, the second
-within 8 um of the east pins and the repeaters in the rows under the band. No
-macro lies under it. For the top this means that the west neighbour's
-receive bus must reach the block at that height, and the east neighbour takes
-``rx_out`` at the same height on the other side. The north pins stand on the
-die edge above the band, and the block takes their signals across it.
+M4 and M6, with the first stage within 10.4 um of the west pins, the
+second within 10.4 um of the east pins and the repeaters in the rows under
+the band. No macro lies under it. For the top this means that the west
+neighbour's receive bus must reach the block at that height, and the east
+neighbour takes ``rx_out`` at the same height on the other side. The north
+pins stand on the die edge above the band, and the block takes their signals
+across it.
 
 Hand-off files
 --------------
@@ -420,7 +421,7 @@ the hand-off views).
    * - ``abalone_dpd.gds``
      - Layout for the top's stream-out. The kit has no layout for the
        fakeram and fakeregfile macros, so the stream references the three
-       macro names with no structure for them (run 21's stream).
+       macro names with no structure for them (run 22b's stream).
    * - ``abalone_dpd.lef``
      - Abstract for the top's placement and routing: the outline, every pin
        on its layer and edge, obstructions on M1 to M7, and the M8 and M9
@@ -471,11 +472,10 @@ What was not checked
 Open items
 ----------
 
-- Hold at FF has 4.7 ps of margin in run 21, in func and in shift, with the
-  macros' hold checks carrying no derate. With their 10% derate, which the SDCs
-  carry since e2cdb05, the release misses it by 0.3 ps at
-  ``u_bank1/u_macro/wen_in`` (the record of run 22). The top's flat STA may
-  also see it move with its own parasitics and clock arrivals.
+- Hold at FF has 5.8 ps of margin in run 22b, in func and in shift, with the
+  macros' hold checks carrying their 10% derate. In both modes the worst path
+  is the clk_half path into ``u_bank2/u_macro/wdata_in[62]``. The top's flat
+  STA may see this margin move with its own parasitics and clock arrivals.
 - The GDS holds no layout for the nine macros. The top must merge its own
   views of fakeram_256x64, fakeregfile_128x64 and fakeram7_64x28, or treat
   them as black boxes in its DRC and LVS.

@@ -13,19 +13,23 @@ It then puts delay cells ahead of the pins that miss hold, sizes up cells on
 paths that miss setup and splits nets whose pins are over their slew or
 capacitance limit, routing only the changed nets.
 
-Run 21, the release run of release 1.0, is one ``make signoff`` from a clean
-checkout of d4ff79a with an empty ``build/``. It ended ``SIGNOFF PASS`` at
-``abalone_dpd`` and every script of ``make signoff`` passed, under SDCs
-whose macro hold checks carried no derate. With that derate (e2cdb05) its
-layout misses hold at FF by 0.3 ps, and ``signoff/pending`` holds the two
-rows (Hold at FF below). Setup in func at SS met by +40.8 ps and hold at
-FF by +4.7 ps, and every row of our clock report was met after routing at SS
-and FF in both modes. The runs before it closed the classes one by one. Run
-20, the same stages, failed electrical alone, on 103 pins of two routed nets
-in ``u_table`` over the 320 ps slew limit at SS. Run 20b's ECO split those
-nets and cleared electrical, but its routes broke corner spacing against the
-neighbours that it held. Run 20c's ECO held them with their real ends and
-passed drc and routing. The records of runs 20, 20c and 21 give the figures.
+Run 22b, the release run of release 1.1, is ``make signoff`` at b3b9b7f. Its
+stages up to detailed routing are run 22's, a clean checkout of e2cdb05 with
+an empty ``build/``, kept by their stamps, and its ECO and final stages ran
+again with the ECO's route fix. It ended ``SIGNOFF PASS`` at ``abalone_dpd``
+and every script of ``make signoff`` passed, under SDCs whose macro hold
+checks carry the 10% derate of the macros' typical-only views. Setup in func
+at SS met by +27.7 ps and hold at FF by +5.8 ps in both modes, and every row
+of our clock report was met after routing at SS and FF in both modes. The
+runs before it closed the classes one by one. Run 20 failed electrical alone,
+on 103 pins of two routed nets in ``u_table`` over the 320 ps slew limit at
+SS. Run 20b's ECO split those nets and cleared electrical, but its routes
+broke corner spacing against the neighbours that it held. Run 20c's ECO held
+them with their real ends and passed drc and routing, and run 21 (release
+1.0) signed off without the macros' hold derate. With the derate, release
+1.0's layout missed hold at FF by 0.3 ps (run 22a), and run 22's ECO failed
+in its cut-down route, which run 22b mends. The records of runs 20, 20c, 21,
+22 and 22b give the figures.
 
 The RTL was frozen at commit 5feb3c7, where coverage reached 99.3% of lines
 and 98.8% of branches. A later change to the RTL needs a reason from a report,
@@ -71,8 +75,13 @@ func, the maxima are 338.5, 362.6 and 364.1 ps and the skews 48.9, 59.8 and
 Against the tree stage's estimate of run 17 the routed maxima are 4.6 ps
 lower for clk_core, 34.9 for clk_half and 3.9 for clk_qtr.
 
-What is left is the 40 ps aim on the pairs: 50 core to half pairs and 174 qtr
-to core pairs stand over it at SS in func (449 qtr to core in shift), since
+In run 22b, the release, the maxima at SS in func are 328.0, 363.0 and 367.3
+ps, the skews 39.9, 61.0 and 56.0 ps, and the worst pairs 43.2, 37.2, 20.3
+and 57.9 ps.
+
+What is left is the 40 ps aim on the pairs: 42 core to half pairs and 261 qtr
+to core pairs stand over it at SS in func in run 22b (491 qtr to core in
+shift), since
 the pads stage rounds a need under 11 ps to no pad and the active table's
 capturing registers are not padded, so as not to cut the real-time path's
 setup.
@@ -93,11 +102,12 @@ Hold at FF
 The macro hold checks carry the 10% derate of the macros' typical-only views
 since e2cdb05. Sign-off's slack check on release 1.0's routed database with
 it fails hold at FF by 0.3 ps in both modes, at ``u_bank1/u_macro/wen_in``,
-and nine macro inputs stand under 5 ps (the record of run 22). Without the
-derate, hold at FF met by +4.7 ps in runs 20 and 21 in both modes, with no
-delay cell from the ECO. Run 22 repairs hold against the derate, and its ECO
-stage failed on 20 violations (18 M2 shorts) left by the cut-down route of
-its eleven edits, so it has no sign-off figure.
+and nine macro inputs stand under 5 ps (the record of run 22). Run 22
+repairs hold against the derate from the tree stage on, and in run 22b hold
+at FF met by +5.8 ps in both modes, at ``u_bank2/u_macro/wdata_in[62]``, with
+one delay cell from the ECO (ahead of ``u_solver/operand_a_re[25]`` SI, for
+shift). That is the least hold margin of the block, and it rests on the
+macros' typical-only views with the 10% derate.
 
 Run 14 missed hold at FF by 0.9 ps on a scan link between two gated
 branches, which run 14e mended with one delay cell. Since 0a3b562 the chains are stitched
@@ -118,22 +128,27 @@ wire held as a fixed shape, and writes the routes back (the record of run
 14e). Since bb442b5 it also splits nets with a pin over its slew or
 capacitance limit. Since 9ebde95 the held wires keep their real ends, and the
 router's checker looks at the spliced routes among their real neighbours
-(the record of run 20c). Each split buffer goes into the nearest run of fill,
+(the record of run 20c). Since b3b9b7f the held nets' pins, which belong to no
+net in the copy, are drawn as blockages there, because the router does not
+route around a pin of no net (the record of run 22b). Each split buffer goes into the nearest run of fill,
 since the legalizer holds every other cell, so in a full region it can stand
 away from its loads' centre (the distance was not measured). When setup
 sizing and the slew step act in the same session, the slew step stops with
 EST-0104 (inconsistent parasitics state). It did so after 189 sizes in a
 trial on run 20's ECO database with the setup trigger raised to 60 ps. In
-runs 20 to 20c sizing had nothing to do. Sizing for setup has only run on a
-scratch copy, and the second route, with the nets that cross an edited cell
-opened too, has not been needed yet.
+runs 20 to 22b sizing had nothing to do. Sizing for setup has only run on a
+scratch copy. A failed route is made again with the nets at its markers
+released, then with the nets that cross an edited cell as well. Neither has
+been needed since the blockages went in, and without them both made more
+violations than they mended (runs 22 and 22b).
 
 Detailed routing
 ~~~~~~~~~~~~~~~~
 
 The detailed router at 12 threads needs up to 44 GB, near the machine's 47 GB:
-44.0 GB in runs 8 and 14, 44.4 GB in run 12a, 43.9 GB in run 20 and 43.1 GB in
-run 21, against the 36 GB aimed at. Adjustments of 0.6 on M2 and 0.5 on M3 and
+44.0 GB in runs 8 and 14, 44.4 GB in run 12a, 43.9 GB in run 20, 43.1 GB in
+run 21 and 43.3 GB in run 22, against the 36 GB aimed at. Adjustments of 0.6
+on M2 and 0.5 on M3 and
 a double-spacing rule on the clock trunks (04492a5, 284b9f6) took the first
 pass from 35,387 violations in run 14 to 32,760 in run 20, and run 20 ended
 with 0 after passes 0 to 7 in 1 h 59 min. Run 21 repeated its counts pass by

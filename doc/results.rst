@@ -1,8 +1,8 @@
 ABALONE-DPD deliverable results
 ===============================
 
-The two results that the block is handed over with, from run 21, the release
-run of release 1.0 (the record of run 21). Both are measured on its final
+The two results that the block is handed over with, from run 22b, the release
+run of release 1.1 (the record of run 22b). Both are measured on its final
 database and netlist.
 
 Worst slack between the clocks
@@ -19,34 +19,33 @@ inside each clock, for reference.
 ========================== ====== ========== ========= ========== ========= ================================================
 direction                  starts SS setup   SS hold   FF setup   FF hold   worst endpoint (its check)
 ========================== ====== ========== ========= ========== ========= ================================================
-clk_core to clk_half       153    +70.0      +141.6    +448.7     +60.1     ``u_corr/armed_seen`` (FF hold)
-clk_half to clk_core       7      +305.9     +145.2    +547.6     +60.9     ``u_capture/rd_select`` (FF hold)
-clk_core to clk_qtr        2      +511.8     +146.6    +692.1     +62.4     ``u_solver/load_ack_sync`` (FF hold)
-clk_qtr to clk_core        1,897  +324.3     +65.5     +591.1     +22.2     ``u_table/table_b[189]`` (FF hold)
-clk_half to clk_qtr        151    +1,016.7   +134.0    +1,252.1   +58.5     ``u_solver/stored_threshold[103]`` (FF hold)
-clk_qtr to clk_half        43     +819.8     +179.6    +1,232.6   +68.9     ``u_bank3/u_macro/raddr_in[4]`` (FF hold)
-clk_core to clk_core       6,370  +40.8      +32.2     +370.1     +9.8      ``u_datapath/supply_product[1].re_pair[27]`` SI
-clk_half to clk_half       2,174  +65.0      +32.2     +787.4     +4.7      ``u_bank1/u_macro/wen_in``
-clk_qtr to clk_qtr         2,907  +2,127.1   +37.6     +2,718.5   +7.4      ``u_coef/u_macro/addr_in[5]``
+clk_core to clk_half       153    +77.1      +145.4    +450.4     +62.8     ``u_corr/armed_seen`` (FF hold)
+clk_half to clk_core       7      +293.8     +141.7    +538.2     +58.7     ``u_capture/rd_select`` (FF hold)
+clk_core to clk_qtr        2      +508.6     +149.0    +690.7     +62.7     ``u_solver/load_ack_sync`` (FF hold)
+clk_qtr to clk_core        1,897  +388.6     +66.9     +623.2     +24.1     ``u_table/table_b[206]`` (FF hold)
+clk_half to clk_qtr        151    +1,015.1   +134.0    +1,245.2   +59.2     ``u_solver/coef_addr[0]`` (FF hold)
+clk_qtr to clk_half        43     +771.1     +176.8    +1,213.8   +72.4     ``u_bank3/u_macro/raddr_in[5]`` (FF hold)
+clk_core to clk_core       6,370  +27.7      +31.6     +359.8     +9.6      ``u_datapath/supply_product[1].re_pair[27]`` SI
+clk_half to clk_half       2,174  +65.4      +36.3     +778.0     +5.8      ``u_bank2/u_macro/wdata_in[62]``
+clk_qtr to clk_qtr         2,907  +2,137.8   +37.5     +2,713.9   +8.3      ``u_table/shadow_a[430]`` SI
 ========================== ====== ========== ========= ========== ========= ================================================
 
-These figures take the macros' hold checks without the 10% derate that the
-SDCs carry since e2cdb05. With it, the clk_half to clk_half row's FF hold is
--0.3 ps at the same pin, and clk_qtr to clk_qtr's +2.4 ps (the record of run
-22).
+The macros' hold checks carry the 10% derate of their typical-only views
+(55 ps for the kit's 50), so the clk_half to clk_half row's FF hold of +5.8
+ps at a correlation bank's write data is held against the derated check.
 
 ``starts`` counts the launching clock's registers with a path into the
 capturing clock. Every crossing direction is met at both corners
 (``slack_table: every crossing direction met``). The least margin between
-clocks is qtr to core hold at FF, +22.2 ps, on the transfer from the shadow
+clocks is qtr to core hold at FF, +24.1 ps, on the transfer from the shadow
 table to the active table, and the least setup margin between clocks is core
-to half at SS, +70.0 ps.
+to half at SS, +77.1 ps.
 
 Divider phases
 --------------
 
 ``make gatesim`` runs the divider-phase simulation (``scripts/divider_phase.sh``
-and ``tb/divider_phase_tb.sv``) on the RTL and on run 21's final netlist,
+and ``tb/divider_phase_tb.sv``) on the RTL and on run 22b's final netlist,
 ``6_final.v`` with the cells' Verilog models, from the 64 starts of
 ``tests/cases/divider_phase_seeds.txt``. Each start puts the two dividers and
 their copies in a random state at power-up. The run holds rst_n low from

@@ -40,6 +40,7 @@ run   stage      commit       WNS       TNS        hold WNS  overflow   DRC     
 21    sign-off   d4ff79a      +40.8     0          +4.7      0          0         18,161       r21_release
 22a   routing    d4ff79a      -25.1     \-         -0.3      0          0         \-           r22_macro_hold_derate
 22    routing    e2cdb05      \-        \-         \-        0          0         \-           r22_macro_hold_derate
+22b   sign-off   b3b9b7f      +27.7     0          +5.8      0          0         18,157       r22b_eco_held_pins
 ===== ========== ============ ========= ========== ========= ========== ========= ============ ======================
 
 Run 1a is LANES 1 and run 1b LANES 2, on the RTL of the working tree after
@@ -177,3 +178,10 @@ derate, and its DRC count the router's. Run 22 is ``make signoff`` from a
 clean clone of e2cdb05. Its ECO stage failed, on 20 violations left by the
 cut-down route of its edits, so its only figures are the router's (0
 violations after passes 0 to 7) and global route's overflow.
+
+Run 22b takes run 22 on from its ECO stage at b3b9b7f, whose ECO draws the
+held nets' pins as blockages in its cut-down copy, then ``make handoff``. Its
+slack is sign-off's, its DRC count the ECO router's and sign-off's drc and
+routing checks, and its area sign-off's cell area. It ended ``SIGNOFF PASS``
+with the macros' hold derate, after a first sign-off run that failed only the
+two stale pending rows of the slack check.
