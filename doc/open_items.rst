@@ -140,7 +140,7 @@ runs 20 to 22b sizing had nothing to do. Sizing for setup has only run on a
 scratch copy. A failed route is made again with the nets at its markers
 released, then with the nets that cross an edited cell as well. Neither has
 been needed since the blockages went in, and without them both made more
-violations than they mended (runs 22 and 22b).
+violations than they mended (the records of runs 22 and 22b).
 
 Detailed routing
 ~~~~~~~~~~~~~~~~

@@ -76,12 +76,10 @@ if {[info exists ::env(ABALONE_ECO_RELEASE)] && $::env(ABALONE_ECO_RELEASE)} {
 # format: the router's own, or the markers that eco_cells_drc.tcl held
 # against the ECO. Each signal net with a wire on the marker's layer within
 # 0.5 um of it, or a via to that layer, is routed again too, rather than held,
-# since a held wire there is what left the router no legal way. Wires on other
-# layers stay held: at 1 um on every layer, run 22's 20 markers released 672
-# nets, most of them long table nets passing above. Run 22's edits left the router 2 and then 20
-# shorts, all on M2 among scan flops whose SE pins take 1 um of M2 each, away
-# from the edited cells. Clock nets stay held: their trees were timed as
-# routed, so the ECO's nets go round them.
+# so that a held wire there no longer blocks the router. Wires on other layers
+# stay held, since at 1 um on every layer run 22's 20 markers released 672
+# nets, most of them long table nets passing above. Clock nets stay held as
+# well: their trees were timed as routed, so the ECO's nets go round them.
 if {[info exists ::env(ABALONE_ECO_MARKERS)] && [string trim $::env(ABALONE_ECO_MARKERS)] ne ""} {
     set reach [expr {$dbu / 2}]
     set marks {}

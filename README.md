@@ -84,7 +84,9 @@ fourth.
 
 The block is signed off. Run 22b ended `SIGNOFF PASS` at `abalone_dpd` with
 the macros' 10% hold derate in both SDCs (e2cdb05), and every script of `make
-signoff` passed beside it. Without that derate, release 1.0 (run 21) met hold
+signoff` passed beside it. A first sign-off run, which failed only the two
+stale rows of `signoff/pending`, was stopped, so `make signoff` itself
+reported that step failed (the record of run 22b). Without that derate, release 1.0 (run 21) met hold
 at FF by +4.7 ps; with it, its layout missed by 0.3 ps at
 `u_bank1/u_macro/wen_in` (run 22a). Run 22 repaired hold against the derate
 from the tree stage on, but its ECO stage failed in the cut-down route of its
